@@ -1,0 +1,17 @@
+// Clock gate on the kit's integrated clock-gating cell
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
