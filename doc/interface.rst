@@ -353,8 +353,10 @@ memory clear.
 When the sweep ends, every drain bit clears. ``STATUS.SWEEP`` is 1 during a
 sweep. While a sweep runs, descriptors are served at one every three cycles.
 
-A descriptor accepted three or more cycles after a drain event sees its drain
-bit. One accepted earlier may or may not. A drained entry is dead from then
+When ``STATUS.SWEEP`` falls, no valid entry that was written before the
+sweep's last drain event names a drained backend, so a retransmit or SYN-ACK
+accepted after that never matches an entry that the sweep had to remove. A descriptor accepted three or
+more cycles after a drain event sees its drain bit. One accepted earlier may or may not. A drained entry is dead from then
 on, so a retransmitted SYN whose entry points at a drained backend gets a new
 backend, and a SYN-ACK for it is unmatched.
 
