@@ -82,8 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tuamotu_ct_func.sdc",
-      "constraints/tuamotu_ct_shift.sdc"
+      "constraints/tuamotu_ct_func.sdc"
     ]
   },
   "goal": {
