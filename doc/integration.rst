@@ -94,10 +94,10 @@ The control software must follow two rules that the hardware does not enforce.
   that no longer names that backend and receive the write responses of those
   commits. A SYN that still selects a draining backend creates an entry that
   is live again after the sweep.
-* Before traffic starts, it must program ``AGE_TICK`` and ``TIMEOUT`` to
-  meet the ageing rule of Tuamotu-CT interface, section Walker, and keep
-  ``CONTROL.WALK`` set. The reset values do not meet the rule, and without it
-  expired entries in quiet sets can become live again.
+* Any new setting of ``AGE_TICK`` and ``TIMEOUT`` must meet the ageing rule of
+  Tuamotu-CT interface, section Walker, and ``CONTROL.WALK`` must stay set.
+  The reset values meet the rule. Without it, expired entries in quiet sets
+  can become live again.
 
 Pins
 ----

@@ -332,9 +332,8 @@ Its slowest pass outside a sweep is one visit per 65 frames, which is 512 x 65
 ``(AGE_TICK + 1) x (128 - TIMEOUT) > 66,560``
 
 For example, ``AGE_TICK`` = 0x3FF (1,024 cycles a tick) allows ``TIMEOUT`` up
-to 62 (1,024 x 66 = 67,584 cycles). The reset values (0x3FF and 100) give only
-1,024 x 28 = 28,672 cycles and do not meet the rule. Software must program
-these registers before traffic starts. While ``CONTROL.WALK`` is 0 the walker
+to 62 (1,024 x 66 = 67,584 cycles). The reset values (0x3FF and 60) give
+1,024 x 68 = 69,632 cycles and meet the rule. While ``CONTROL.WALK`` is 0 the walker
 moves only during sweeps, and no setting meets the rule for sets without
 traffic.
 

@@ -175,7 +175,7 @@ package ct_model;
       control_walk = 1'b1;
       key = '0;
       age_tick = 16'h03FF;
-      timeout = 7'd100;
+      timeout = 7'd60;
       foreach (stage[i]) stage[i] = '0;
       last_commit = '0;
       foreach (counters[i]) counters[i] = '0;

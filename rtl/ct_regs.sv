@@ -236,7 +236,7 @@ module ct_regs (
     if (core_reset) begin
       cfg_walk <= 1'b1;
       cfg_age_tick <= 16'h03FF;
-      cfg_timeout <= 7'd100;
+      cfg_timeout <= 7'd60;
     end else begin
       if (control_select & request_wstrb[0])
         cfg_walk <= request_wdata[0];

@@ -7,10 +7,19 @@ package ct_tb_pkg;
   // expect_result is a result code, or ANY_RESULT where the case leaves it to the model
   localparam bit [2:0] ANY_RESULT = 3'd7;
 
+  // A descriptor or drain event is not accepted before the edge that the monitor counts as due.
+  localparam longint ANY_CYCLE = 0;
+
   typedef struct {
     bit [127:0] data;
     bit [2:0] expect_result;
+    longint due;
   } stimulus_t;
+
+  typedef struct {
+    bit [9:0] backend;
+    longint due;
+  } drain_stimulus_t;
 
   typedef struct {
     bit [127:0] data;

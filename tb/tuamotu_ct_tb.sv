@@ -119,7 +119,7 @@ module tuamotu_ct_tb;
 
   stimulus_t miss_queue[$];
   stimulus_t ret_queue[$];
-  bit [9:0] drain_queue[$];
+  drain_stimulus_t drain_queue[$];
   bit [2:0] miss_expect = ANY_RESULT;
   bit [2:0] ret_expect = ANY_RESULT;
   bit miss_fired = 1'b0;
@@ -143,6 +143,10 @@ module tuamotu_ct_tb;
   bit [103:0] open_flows[$];
   bit [103:0] pool[$];
   bit [15:0] next_tag = 16'd1;
+  bit release_armed = 1'b0;
+  bit [15:0] release_tag = '0;
+  longint accepted_at[bit [15:0]];
+  bit [31:0] decided_as[bit [15:0]];
 
   // output port behaviour
   int dec_ready_mode = 0;
@@ -187,6 +191,12 @@ module tuamotu_ct_tb;
   bit [31:0] drain_events_base = '0;
   bit [31:0] retries_floor = '0;
   bit [31:0] retry_bound = '0;
+
+  longint read_accepted_cycle = 0;
+  longint miss_ready_cycle = 0;
+  longint long_frame_cycle = 0;
+  longint sweep_seen_cycle = 0;
+  longint sweep_gone_cycle = 0;
 
   bit previous_rst_n = 1'b0;
   bit previous_axi_rst_n = 1'b0;
@@ -273,7 +283,7 @@ module tuamotu_ct_tb;
     end else begin
       tuple = new_flow_tuple();
     end
-    return '{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: ANY_RESULT};
+    return '{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: ANY_RESULT, due: ANY_CYCLE};
   endfunction
 
   function automatic stimulus_t generate_return();
@@ -287,15 +297,31 @@ module tuamotu_ct_tb;
     end else begin
       tuple = random_tuple();
     end
-    return '{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: ANY_RESULT};
+    return '{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: ANY_RESULT, due: ANY_CYCLE};
   endfunction
 
-  function automatic void send_miss(bit [103:0] tuple, bit [2:0] expect_result = ANY_RESULT);
-    miss_queue.push_back('{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: expect_result});
+  // The tag of the descriptor queued last is next_tag.
+  function automatic void send_miss(bit [103:0] tuple, bit [2:0] expect_result = ANY_RESULT,
+                                    longint due = ANY_CYCLE);
+    miss_queue.push_back('{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: expect_result,
+                           due: due});
   endfunction
 
-  function automatic void send_return(bit [103:0] tuple, bit [2:0] expect_result = ANY_RESULT);
-    ret_queue.push_back('{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: expect_result});
+  function automatic void send_return(bit [103:0] tuple, bit [2:0] expect_result = ANY_RESULT,
+                                      longint due = ANY_CYCLE);
+    ret_queue.push_back('{data: descriptor(tuple, take_tag(), 8'($urandom())), expect_result: expect_result,
+                          due: due});
+  endfunction
+
+  function automatic void send_drain(bit [9:0] backend, longint due = ANY_CYCLE);
+    drain_queue.push_back('{backend: backend, due: due});
+  endfunction
+
+  // Holds the return queued last until the miss with this tag is accepted, and offers it at once.
+  function automatic void release_return_after(bit [15:0] tag);
+    ret_queue[ret_queue.size() - 1].due = NEVER;
+    release_tag = tag;
+    release_armed = 1'b1;
   endfunction
 
   // Descriptor, drain and credit drivers. The flow cache and the session table's receiver are
@@ -309,7 +335,7 @@ module tuamotu_ct_tb;
       if (!miss_valid || miss_fired) begin
         miss_valid = 1'b0;
         if (miss_queue.size() == 0 && traffic_mode != 0) miss_queue.push_back(generate_miss());
-        if (miss_queue.size() > 0 && $urandom_range(0, 99) < miss_rate) begin
+        if (miss_queue.size() > 0 && cycle + 1 >= miss_queue[0].due && $urandom_range(0, 99) < miss_rate) begin
           automatic stimulus_t item = miss_queue.pop_front();
           miss_valid = 1'b1;
           miss_data = item.data;
@@ -319,7 +345,7 @@ module tuamotu_ct_tb;
       if (!ret_valid || ret_fired) begin
         ret_valid = 1'b0;
         if (ret_queue.size() == 0 && traffic_mode != 0) ret_queue.push_back(generate_return());
-        if (ret_queue.size() > 0 && $urandom_range(0, 99) < ret_rate) begin
+        if (ret_queue.size() > 0 && cycle + 1 >= ret_queue[0].due && $urandom_range(0, 99) < ret_rate) begin
           automatic stimulus_t item = ret_queue.pop_front();
           ret_valid = 1'b1;
           ret_data = item.data;
@@ -328,9 +354,9 @@ module tuamotu_ct_tb;
       end
       if (!drain_valid || drain_fired) begin
         drain_valid = 1'b0;
-        if (drain_queue.size() > 0) begin
+        if (drain_queue.size() > 0 && cycle + 1 >= drain_queue[0].due) begin
           drain_valid = 1'b1;
-          drain_backend = drain_queue.pop_front();
+          drain_backend = drain_queue.pop_front().backend;
         end
       end
     end
@@ -375,6 +401,7 @@ module tuamotu_ct_tb;
 
   function automatic void note_acceptance(bit [127:0] data, bit is_syn, bit [2:0] expect_result);
     expected.push_back('{data: data, is_syn: is_syn, accepted: cycle, expect_result: expect_result});
+    accepted_at[data[23:8]] = cycle;
     accepted_total++;
     if (is_syn && traffic_mode == 1) add_open_flow(data[127:24]);
     if (measuring) accept_log.push_back(cycle);
@@ -398,6 +425,7 @@ module tuamotu_ct_tb;
       return;
     end
     item = expected.pop_front();
+    decided_as[item.data[23:8]] = observed;
     retry_bound += retry_exposure(item, cycle);
     message = model.check_decision(item.data, item.is_syn, item.accepted, cycle, observed);
     if (message != "") begin
@@ -589,11 +617,21 @@ module tuamotu_ct_tb;
                axil_rdata, axil_rresp);
     end
 
+    // A sweep shows at the miss port as three cycles between ready edges.
+    if (miss_ready) begin
+      if (cycle - miss_ready_cycle == 3) long_frame_cycle = cycle;
+      miss_ready_cycle = cycle;
+    end
+
     // descriptors and drain events accepted at this edge, the miss first
     miss_fired = miss_valid && miss_ready;
     ret_fired = ret_valid && ret_ready;
     drain_fired = drain_valid && drain_ready;
     if (miss_fired) note_acceptance(miss_data, 1'b1, miss_expect);
+    if (miss_fired && release_armed && miss_data[23:8] == release_tag) begin
+      release_armed = 1'b0;
+      if (ret_queue.size() > 0) ret_queue[0].due = cycle + 1;
+    end
     if (ret_fired) note_acceptance(ret_data, 1'b0, ret_expect);
     if (drain_fired) begin
       model.drain_event(drain_backend, cycle);
@@ -675,6 +713,7 @@ module tuamotu_ct_tb;
 
       aw_fired = axil_awvalid && axil_awready;
       ar_fired = axil_arvalid && axil_arready;
+      if (ar_fired) read_accepted_cycle = cycle;
       if (aw_fired != (axil_wvalid && axil_wready)) fail("write address and data not taken together");
       if (trace && aw_fired) $display("%0d AXI write 0x%03h %08h strobes %b", cycle, axil_awaddr, axil_wdata, axil_wstrb);
       if (trace && ar_fired) $display("%0d AXI read 0x%03h", cycle, axil_araddr);
@@ -887,26 +926,29 @@ module tuamotu_ct_tb;
     end
   endtask
 
-  // Polls STATUS until the sweep ends and hands the end to the model.
+  // Polls STATUS until the sweep ends and hands the end to the model. STATUS.SWEEP fell after
+  // sweep_seen_cycle, the acceptance of the last read that showed it, and by sweep_gone_cycle.
   task automatic wait_sweep_end(longint drain_cycle, int limit = 40000);
     bit [31:0] status;
     longint started = cycle;
     do begin
       longint asked = cycle;
       read_status(status);
+      if (status[0]) sweep_seen_cycle = read_accepted_cycle;
       if (!status[0] && asked < drain_cycle + 400) fail($sformatf("sweep over %0d cycles after its drain event", asked - drain_cycle));
       if (cycle - started > longint'(limit)) begin
         fail("sweep did not end");
         return;
       end
     end while (status[0]);
+    sweep_gone_cycle = cycle;
     model.sweep_ended();
   endtask
 
-  task automatic drain(bit [9:0] backend, output longint accepted_at);
-    drain_queue.push_back(backend);
+  task automatic drain(bit [9:0] backend, output longint event_cycle);
+    send_drain(backend);
     while (drain_queue.size() > 0 || drain_valid) @(negedge clk);
-    accepted_at = drain_event_cycles[drain_event_cycles.size() - 1];
+    event_cycle = drain_event_cycles[drain_event_cycles.size() - 1];
   endtask
 
   // Commits a few random arcs and makes half of the new flows aim at them.
@@ -976,6 +1018,83 @@ module tuamotu_ct_tb;
     check_status_at_rest("after the workload");
   endtask
 
+  // Live entries for all 1,024 backends in every way, over two rounds that fill the table. Each
+  // drain bit must read clear in the lookups and in the walker until its own event, also while
+  // another backend drains, and set from its event to the end of the sweep.
+  task automatic test_every_backend();
+    bit [7:0] arcs[128];
+    bit [287:0] words[128];
+    bit [9:0] drained;
+    start_block();
+    program_key(random_key());
+    write_register(REG_TIMEOUT, 32'd127);
+
+    // arc j carries backends 8j to 8j+7 on its eight points
+    for (int j = 0; j < 128; j++) begin
+      bit [23:0] positions[8];
+      bit [9:0] backends[8];
+      arcs[j] = 8'(2 * j + $urandom_range(0, 1));
+      for (int i = 0; i < 8; i++) begin
+        positions[i] = {arcs[j], 16'(16'h2000 * i + 16'h1000)};
+        backends[i] = 10'(8 * j + i);
+      end
+      words[j] = arc_word(positions, backends, 10'(8 * j + 7), 6'(j));
+      commit_arc(arcs[j], words[j]);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      bit [103:0] flows[$];
+      bit [9:0] backends_of[$];
+      bit [9:0] order[$];
+      int flow_of[1024][$];
+      longint first_event;
+      int events_before;
+
+      // Set s holds backends s and s+512, in ways 0 to 3 in the order below, so that over the two
+      // rounds every backend sits in every way.
+      for (int pass = 0; pass < WAYS; pass++) begin
+        bit high = (round == 0) ? (pass == 1 || pass == 2) : (pass == 0 || pass == 3);
+        for (int s = 0; s < SETS; s++) begin
+          bit [9:0] backend = {high, 9'(s)};
+          bit [15:0] offset = 16'(16'h2000 * (backend % 8) + 16'h0800 + 2 * $urandom_range(0, 16'h3FF)) | 16'(s >> 8);
+          flow_of[backend].push_back(flows.size());
+          flows.push_back(tuple_for({arcs[backend / 8], offset, 8'(s)}, 32'hFFFF_FFFF));
+          backends_of.push_back(backend);
+          send_miss(flows[flows.size() - 1], SYN_POINT);
+        end
+      end
+      wait_idle();
+      foreach (flows[n]) send_miss(flows[n], SYN_HIT);
+      wait_idle();
+
+      // one backend leaves the ring and drains while every flow retransmits
+      do drained = 10'($urandom()); while (drained == 556 || drained == 939);
+      commit_arc(arcs[drained / 8], without_backends(words[drained / 8], '{drained}, drained ^ 10'h200));
+      drain(drained, first_event);
+      foreach (flows[n]) send_miss(flows[n], (backends_of[n] == drained) ? ANY_RESULT : SYN_HIT);
+      wait_sweep_end(first_event);
+      wait_idle();
+      foreach (flows[n]) send_miss(flows[n], SYN_HIT);
+      wait_idle();
+      check_counters_at_rest(1'b1);
+      commit_arc(arcs[drained / 8], words[drained / 8]);
+
+      // every backend drains, each flow's SYN-ACK behind its own event
+      for (int b = 0; b < 1024; b++) order.push_back(10'(b));
+      order.shuffle();
+      events_before = drain_event_cycles.size();
+      foreach (order[k]) send_drain(order[k]);
+      foreach (order[k]) foreach (flow_of[order[k]][i]) send_return(flows[flow_of[order[k]][i]]);
+      while (drain_event_cycles.size() == events_before) @(negedge clk);
+      first_event = drain_event_cycles[events_before];
+      wait_sweep_end(first_event);
+      wait_idle();
+      check_counters_at_rest(1'b1);
+      if (model.live_entries() != 0) fail($sformatf("%0d entries left after every backend drained", model.live_entries()));
+    end
+    check_status_at_rest("after every backend drained");
+  endtask
+
   // Drain events under full traffic: the sweep rate, drained entries dead at once and gone after.
   task automatic test_sweep();
     int counts[1024];
@@ -1041,6 +1160,66 @@ module tuamotu_ct_tb;
     stop_traffic();
     check_counters_at_rest(1'b1);
     check_status_at_rest("after the sweep");
+    test_every_backend();
+  endtask
+
+  // Flow F holds an entry with backend A, and its arc then moves F to backend B. A SYN M1 and
+  // F's retransmit wait on the miss port, and F's SYN-ACK is offered in the cycle after the
+  // retransmit is accepted, or both are accepted at one edge. Served in acceptance order, the
+  // retransmit hits A, the SYN-ACK retires A, and no entry with B is left.
+  task automatic order_after_arc_move();
+    longint closest = NEVER;
+    bit reached_same = 1'b0;
+    for (int variant = 0; variant < 8; variant++) begin
+      bit [7:0] arc = 8'($urandom());
+      bit [23:0] positions[8];
+      bit [9:0] backends[8];
+      bit [9:0] first_backend = 10'($urandom_range(1, 511));
+      bit [9:0] second_backend = 10'($urandom_range(512, 1023));
+      bit [103:0] flow = tuple_for({arc, 16'($urandom_range(0, 16'h7FFF)), 8'($urandom())}, 32'hFFFF_FF00);
+      bit [103:0] other = (variant % 4 == 3) ? tuple_for({23'b0, 9'(model.hash(flow))}, 32'h1FF) : random_tuple();
+      bit [15:0] retransmit_tag;
+      bit [15:0] return_tag;
+      longint start = cycle + 8 + variant / 2;
+      for (int i = 0; i < 8; i++) begin
+        positions[i] = 24'hFF_FFFF;
+        backends[i] = 10'($urandom());
+      end
+      positions[0] = {arc, 16'h8000};
+      backends[0] = first_backend;
+      commit_arc(arc, arc_word(positions, backends, 10'($urandom()), 6'(2 * variant)));
+      send_miss(flow, SYN_POINT);
+      wait_idle();
+      backends[0] = second_backend;
+      commit_arc(arc, arc_word(positions, backends, 10'($urandom()), 6'(2 * variant + 1)));
+
+      if (variant % 2 == 0) begin
+        send_miss(other, ANY_RESULT, start);
+        send_miss(flow, SYN_HIT);
+        retransmit_tag = next_tag;
+        send_return(flow, ACK_MATCH);
+        return_tag = next_tag;
+        release_return_after(retransmit_tag);
+      end else begin
+        send_miss(flow, SYN_HIT, start);
+        retransmit_tag = next_tag;
+        send_return(flow, ACK_MATCH, start);
+        return_tag = next_tag;
+      end
+      wait_idle();
+      if (decided_as[retransmit_tag][15:6] != first_backend || decided_as[return_tag][15:6] != first_backend) begin
+        fail($sformatf("after the arc moved: retransmit %s, SYN-ACK %s, expected backend %0d for both",
+                       decision_text(decided_as[retransmit_tag]), decision_text(decided_as[return_tag]), first_backend));
+      end
+      if (variant % 2 == 0 && accepted_at[return_tag] - accepted_at[retransmit_tag] < closest) begin
+        closest = accepted_at[return_tag] - accepted_at[retransmit_tag];
+      end
+      if (variant % 2 == 1 && accepted_at[return_tag] == accepted_at[retransmit_tag]) reached_same = 1'b1;
+      send_return(flow, ACK_MISS);
+      wait_idle();
+    end
+    $display("SYN-ACK behind a retransmit and another SYN: accepted %0d cycles after the retransmit at the closest", closest);
+    if (!reached_same) fail("no SYN-ACK was accepted at the edge of its retransmit");
   endtask
 
   // Descriptors for one set back to back, in directed pairs and then in a random storm.
@@ -1096,6 +1275,8 @@ module tuamotu_ct_tb;
     ret_rate = 100;
     wait_cycles(5000);
     stop_traffic();
+    check_counters_at_rest(1'b1);
+    order_after_arc_move();
     check_counters_at_rest(1'b1);
   endtask
 
@@ -1292,6 +1473,146 @@ module tuamotu_ct_tb;
     check_counters_at_rest(1'b1);
   endtask
 
+  // Under a zero key every tuple falls in set 0, arc 0, at ring position 0, so no point is
+  // eligible and every SYN takes the fallback that STAGE8 carries.
+  task automatic set_fallback(bit [9:0] backend, bit [5:0] generation);
+    write_register(REG_STAGE0 + 12'd32, {generation, backend, 16'h0});
+    write_register(REG_COMMIT, 32'h0);
+  endtask
+
+  // Entries near their timeout with the ageing walk on. The groups span twelve ticks, so stamp
+  // bit 3 and the bits below it take both values. Each group is retired at age 18 of 24, after
+  // the walker has passed its set several times, so a walker that took a stamp for eight ticks
+  // older would already have removed it.
+  task automatic walker_spares_young_entries();
+    bit [103:0] flows[$];
+    start_block();
+    program_key(random_key());
+    write_register(REG_AGE_TICK, 32'd511);
+    write_register(REG_TIMEOUT, 32'd24);
+    for (int step = 0; step < 48 + 72; step++) begin
+      if (step < 48) begin
+        bit [8:0] set_index = {step[0], 8'(5 * step)};
+        for (int way = 0; way < WAYS; way++) begin
+          flows.push_back(tuple_for({23'b0, set_index}, 32'h1FF));
+          send_miss(flows[flows.size() - 1]);
+        end
+      end
+      if (step >= 72) begin
+        for (int way = 0; way < WAYS; way++) send_return(flows[WAYS * (step - 72) + way], ACK_MATCH);
+      end
+      wait_cycles(128);
+    end
+    wait_idle();
+    check_counters_at_rest(1'b1);
+  endtask
+
+  // A drain event accepted a few cycles from a retransmit of a flow on that backend. The
+  // retransmit may hit or miss the entry, but once the sweep is over no SYN-ACK may match an
+  // entry that names the drained backend.
+  task automatic drain_beside_retransmit();
+    bit [9:0] backend = 10'd7;
+    bit reached = 1'b0;
+    for (int offset = -2; offset <= 5; offset++) begin
+      bit [103:0] flow = random_tuple();
+      longint retransmit_edge;
+      bit [15:0] retransmit_tag;
+      bit [15:0] return_tag;
+      start_block();
+      write_register(REG_CONTROL, 32'h0);
+      set_fallback(backend, 6'd1);
+      send_miss(flow, SYN_FALLBACK);
+      wait_idle();
+      set_fallback(backend + 10'd1, 6'd2);
+      retransmit_edge = cycle + 6;
+      send_miss(flow, ANY_RESULT, retransmit_edge);
+      retransmit_tag = next_tag;
+      send_drain(backend, retransmit_edge + offset);
+      wait_cycles(12);
+      wait_sweep_end(retransmit_edge + offset);
+      wait_idle();
+      send_return(flow);
+      return_tag = next_tag;
+      wait_idle();
+      if (accepted_at[retransmit_tag] == retransmit_edge && drain_event_cycles[0] == retransmit_edge + offset) begin
+        reached |= offset == 1;
+      end
+      $display("drain %0d cycles after the retransmit: %s, then %s", drain_event_cycles[0] - accepted_at[retransmit_tag],
+               result_name(decided_as[retransmit_tag][5:3]), result_name(decided_as[return_tag][5:3]));
+      check_counters_at_rest(1'b1);
+    end
+    if (!reached) fail("no drain event was accepted one cycle after its retransmit");
+  endtask
+
+  // One trial of a sweep that should end at the set of flow T. Under a zero key T is in set 0,
+  // which the case takes to be the walker's first set after a core reset. The first drain
+  // event names an unused backend, and the second, T's backend, is meant to arrive while the
+  // walker visits set 0, so that the turn it starts ends there. A single retransmit of T is
+  // offered for the edge at second event + offset, or after the sweep when calibrating.
+  // Wherever the walker starts, the retransmit must get a new backend.
+  task automatic sweep_end_trial(int gap, longint offset, bit calibrate, output longint last_frame,
+                                 output longint accepted_offset);
+    bit [103:0] flow = random_tuple();
+    bit [9:0] backend = 10'd7;
+    longint second_event;
+    bit [15:0] tag;
+    start_block();
+    write_register(REG_CONTROL, 32'h0);
+    set_fallback(backend, 6'd1);
+    send_miss(flow, SYN_FALLBACK);
+    wait_idle();
+    set_fallback(backend + 10'd1, 6'd2);
+    second_event = cycle + 6 + gap;
+    send_drain(10'd1000, cycle + 6);
+    send_drain(backend, second_event);
+    if (!calibrate) begin
+      send_miss(flow, ANY_RESULT, second_event + offset);
+      tag = next_tag;
+    end
+    wait_cycles(8 + gap);
+    wait_sweep_end(second_event);
+    last_frame = long_frame_cycle - second_event;
+    if (drain_event_cycles.size() != 2 || drain_event_cycles[1] != second_event) begin
+      fail("second drain event not accepted at its edge");
+    end
+    if (calibrate) begin
+      wait_cycles(4);
+      send_miss(flow);
+      tag = next_tag;
+    end
+    wait_idle();
+    accepted_offset = accepted_at[tag] - second_event;
+    if (decided_as[tag][5:3] == SYN_HIT || decided_as[tag][15:6] == backend) begin
+      fail($sformatf("retransmit %0d cycles after the last drain event: %s", accepted_at[tag] - second_event,
+                     decision_text(decided_as[tag])));
+    end
+    send_return(flow, ACK_MATCH);
+    wait_idle();
+  endtask
+
+  // The walker's first visit comes a few cycles after the first event, so the gap between the
+  // events steps through that window. The last three-cycle frame of the calibrating trial marks
+  // where the sweep ends, and the retransmits cover eight cycles either side of it.
+  task automatic retransmit_at_sweep_end();
+    for (int gap = 1; gap <= 7; gap += 2) begin
+      longint last_frame;
+      longint accepted_offset;
+      longint ignored;
+      longint earliest = NEVER;
+      longint latest = -NEVER;
+      sweep_end_trial(gap, 0, 1'b1, last_frame, ignored);
+      $display("drain events %0d cycles apart: last three-cycle frame %0d cycles after the second, STATUS.SWEEP fell %0d to %0d cycles after it",
+               gap, last_frame, sweep_seen_cycle - drain_event_cycles[1], sweep_gone_cycle - drain_event_cycles[1]);
+      for (longint offset = last_frame - 5; offset <= last_frame + 11; offset++) begin
+        sweep_end_trial(gap, offset, 1'b0, ignored, accepted_offset);
+        if (accepted_offset < earliest) earliest = accepted_offset;
+        if (accepted_offset > latest) latest = accepted_offset;
+      end
+      $display("  retransmits accepted %0d to %0d cycles after the second event, each given a new backend", earliest, latest);
+    end
+    check_counters_at_rest(1'b1);
+  endtask
+
   // The walker against lookups of the same set during sweeps, a SYN flood during a sweep,
   // and ageing with and without the ageing walk.
   task automatic test_walker();
@@ -1396,6 +1717,108 @@ module tuamotu_ct_tb;
     check_counters_at_rest(1'b1);
     read_register(counter_address(CNT_TIMEOUTS), data);
     $display("timeouts %0d, entries left %0d", data, model.live_entries());
+
+    walker_spares_young_entries();
+    drain_beside_retransmit();
+    retransmit_at_sweep_end();
+  endtask
+
+  // A core reset in the middle of retransmits over a well-filled table, with stamps of 1 to about
+  // 25 ticks. After the clear no removal may have been counted and no entry may come back.
+  task automatic reset_over_full_table();
+    bit [135:0] key = random_key();
+    bit [103:0] flows[$];
+    bit [31:0] data;
+    traffic_mode = 0;
+    wait_idle();
+    program_key(key);
+    write_register(REG_AGE_TICK, 32'd63);
+    write_register(REG_TIMEOUT, 32'd127);
+    wait_cycles(80);
+    for (int i = 0; i < 600; i++) begin
+      flows.push_back(tuple_for({23'b0, 9'(i)}, 32'h1FF));
+      send_miss(flows[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < 200; i++) send_miss(flows[$urandom_range(0, flows.size() - 1)], SYN_HIT);
+    wait_cycles(150);
+    rst_n = 1'b0;
+    miss_queue.delete();
+    ret_queue.delete();
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_clear();
+    for (int i = CNT_EVICTIONS; i <= CNT_DRAIN_REMOVALS; i++) begin
+      read_register(counter_address(i), data);
+      if (data != 0) fail($sformatf("counter 0x%03h reads %0d after the memory clear", counter_address(i), data));
+    end
+    program_key(key);
+    for (int i = 0; i < 64; i++) send_return(flows[i], ACK_MISS);
+    for (int i = 64; i < 128; i++) send_miss(flows[i], SYN_FALLBACK);
+    wait_idle();
+    check_counters_at_rest(1'b1);
+  endtask
+
+  // An AXI reset with no access in flight. The last access before it was a counter write, a
+  // counter write and a read of it, or a commit, and none of them may happen again.
+  task automatic idle_axi_resets();
+    bit [31:0] data;
+    for (int round = 0; round < 6; round++) begin
+      int kind = round % 3;
+      bit [11:0] address = counter_address(CNT_SYN_POINT);
+      if (kind == 2) begin
+        bit [7:0] arc = target_arcs[round % target_arcs.size()];
+        commit_arc(arc, random_arc(arc, $urandom_range(1, 8), 6'($urandom())));
+        address = counter_address(CNT_ARC_COMMITS);
+      end else begin
+        // The model takes a counter write at its response, so no decision may be in flight then.
+        traffic_mode = 0;
+        wait_idle();
+        write_register(address, 32'h0100_0000 * (round + 1));
+        if (kind == 1) read_register(address, data);
+        resume_workload();
+      end
+      wait_cycles(200);
+      axi_phase();
+      axi_rst_n = 1'b0;
+      repeat (4) axi_phase();
+      axi_rst_n = 1'b1;
+      wait_cycles(20);
+      read_register(address, data);
+    end
+  endtask
+
+  // An AXI reset alone while the core is still in reset or clearing. The slave's readies stay low
+  // until the clear is over, the first access is then served at once, and the counter written
+  // last before the core reset reads zero.
+  task automatic axi_reset_during_clear();
+    bit [31:0] data;
+    traffic_mode = 0;
+    wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      int delay = (k == 0) ? 0 : (k == 1) ? 30 : (k == 2) ? 120 : 248;
+      write_register(counter_address(CNT_ACK_MISS), 32'h00AB_0000 + k);
+      rst_n = 1'b0;
+      wait_cycles((k == 0) ? 2 : 8);
+      if (k == 0) begin
+        axi_phase();
+        axi_rst_n = 1'b0;
+        wait_cycles(6);
+        rst_n = 1'b1;
+      end else begin
+        rst_n = 1'b1;
+        wait_cycles(delay);
+        axi_phase();
+        axi_rst_n = 1'b0;
+      end
+      repeat (4) axi_phase();
+      axi_rst_n = 1'b1;
+      read_register(REG_ID, data);
+      if (data != ID_VALUE) fail($sformatf("first access after an AXI reset during the clear reads %08h", data));
+      if (cycle > clear_end_cycle + 40) fail("first access after an AXI reset during the clear was not served at once");
+      expect_register(counter_address(CNT_ACK_MISS), 32'h0, "ACK_MISS after the core reset");
+    end
+    check_counters_at_rest(1'b1);
   endtask
 
   // One AXI access with a reset started a given number of clk cycles after the access is offered.
@@ -1468,6 +1891,7 @@ module tuamotu_ct_tb;
     end
     stop_traffic();
     check_counters_at_rest(1'b1);
+    reset_over_full_table();
   endtask
 
   // Resolve an access that an AXI reset dropped: it either reached the core or it did not.
@@ -1533,6 +1957,7 @@ module tuamotu_ct_tb;
       if (cycle - axi_reset_cycle > 2 * length + 30) fail("first access after the AXI reset was slow");
       resolve_lost_accesses();
     end
+    idle_axi_resets();
     stop_traffic();
     check_counters_at_rest(1'b1);
   endtask
@@ -1557,6 +1982,7 @@ module tuamotu_ct_tb;
     end
     stop_traffic();
     check_counters_at_rest(1'b1);
+    axi_reset_during_clear();
   endtask
 
   // Register map: defaults, decode, strobes, read-only and reserved space, counters.
@@ -1687,9 +2113,13 @@ module tuamotu_ct_tb;
     finish_run();
   end
 
+  // The walker and sweep runs hold many full sweeps.
   initial begin
-    #(200_000 * 1.0);
-    fail("watchdog: run longer than 200 us");
+    int limit_us;
+    #1;
+    limit_us = (test_name == "walker") ? 600 : (test_name == "sweep") ? 300 : 200;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run longer than %0d us", limit_us));
   end
 
   always @(negedge clk) begin
