@@ -9,8 +9,9 @@ module ct_dec_queue (
   output logic [31:0] dec_data,
   output logic [3:0]  decisions_queued
 );
-  logic       taken;
-  logic [3:0] queued_next;
+  logic taken;
+  logic valid_kept;
+  logic valid_popped;
 
   // dec_ready reaches the queue through this one gate only
   assign taken = dec_valid && dec_ready;
@@ -28,14 +29,19 @@ module ct_dec_queue (
     .count    (decisions_queued)
   );
 
-  assign queued_next = decisions_queued + 4'(push) - 4'(taken);
+  // valid follows the count after this edge
+  assign valid_kept = push || decisions_queued != 4'd0;
+  assign valid_popped = push || decisions_queued > 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_valid <= 1'b0;
     end
+    else if (taken) begin
+      dec_valid <= valid_popped;
+    end
     else begin
-      dec_valid <= queued_next != 4'd0;
+      dec_valid <= valid_kept;
     end
   end
 endmodule

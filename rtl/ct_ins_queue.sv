@@ -13,7 +13,7 @@ module ct_ins_queue (
 );
   logic       credit_returned;
   logic [3:0] credits_next;
-  logic [3:0] queued_next;
+  logic       occupied_next;
 
   ct_queue #(
     .WIDTH(128),
@@ -41,7 +41,8 @@ module ct_ins_queue (
     end
   end
 
-  assign queued_next = inserts_queued + 4'(push) - 4'(ins_valid);
+  // queue occupied after this edge
+  assign occupied_next = push || inserts_queued > 4'(ins_valid);
 
   // The head is sent in the cycle after it is known to be there with a credit in hand
   always_ff @(posedge clk) begin
@@ -53,7 +54,7 @@ module ct_ins_queue (
     else begin
       credit_returned <= ins_credit && !clearing;
       credits <= clearing ? 4'd8 : credits_next;
-      ins_valid <= !clearing && queued_next != 4'd0 && credits_next != 4'd0;
+      ins_valid <= !clearing && occupied_next && credits_next != 4'd0;
     end
   end
 endmodule

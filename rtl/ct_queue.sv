@@ -1,4 +1,7 @@
-// Shifting queue whose first entry is the output register
+// Output queue: a head register that drives the port, and a circular buffer of DEPTH - 1 slots behind it.
+// A push into an empty queue loads the head. A push into an occupied queue writes the slot at the
+// write pointer whether or not the head is taken, so the push never waits for the pop. A pop reloads
+// the head from the oldest slot, or straight from the push when nothing else is behind the head.
 module ct_queue #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8
@@ -12,43 +15,92 @@ module ct_queue #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLOTS = DEPTH - 1;
 
-  logic [WIDTH-1:0]      entry [DEPTH];
-  logic [COUNT_BITS-1:0] fill;
-  logic [COUNT_BITS-1:0] count_next;
+  logic [WIDTH-1:0]      slot [SLOTS];
+  logic [SLOTS-1:0]      write_select;
+  logic [SLOTS-1:0]      read_select;
+  logic                  empty;
+  logic                  buffered;
+  logic                  slot_write;
+  logic                  read_advance;
+  logic                  head_load;
+  logic [WIDTH-1:0]      slot_word;
+  logic [WIDTH-1:0]      head_word;
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_popped;
 
-  // A push lands behind the last entry that stays
-  assign fill = count - COUNT_BITS'(pop);
-  assign count_next = fill + COUNT_BITS'(push);
+  // queue state from the count
+  assign empty = count == COUNT_BITS'(0);
+  assign buffered = count > COUNT_BITS'(1);
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [WIDTH-1:0] behind;
+  // buffer write
+  assign slot_write = push && !empty;
 
-    if (i < DEPTH - 1) begin : g_shift
-      assign behind = entry[i+1];
-    end
-    else begin : g_last
-      assign behind = entry[i];
-    end
-
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (push && fill == COUNT_BITS'(i)) begin
-        entry[i] <= push_word;
-      end
-      else if (pop) begin
-        entry[i] <= behind;
+      if (slot_write && write_select[i]) begin
+        slot[i] <= push_word;
       end
     end
   end
+
+  // one-hot pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= SLOTS'(1);
+    end
+    else if (slot_write) begin
+      write_select <= {write_select[SLOTS-2:0], write_select[SLOTS-1]};
+    end
+  end
+
+  // A pop with the buffer empty also retires the slot that a push wrote in the
+  // same cycle, because that word goes straight to the head.
+  assign read_advance = pop && (buffered || push);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= SLOTS'(1);
+    end
+    else if (read_advance) begin
+      read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
+    end
+  end
+
+  // oldest slot
+  always_comb begin
+    slot_word = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_select[i]) begin
+        slot_word = slot_word | slot[i];
+      end
+    end
+  end
+
+  // head register
+  assign head_word = buffered ? slot_word : push_word;
+  assign head_load = pop || empty;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= head_word;
+    end
+  end
+
+  // count
+  assign count_kept = count + COUNT_BITS'(push);
+  assign count_popped = count_kept - COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
     end
+    else if (pop) begin
+      count <= count_popped;
+    end
     else begin
-      count <= count_next;
+      count <= count_kept;
     end
   end
-
-  assign head = entry[0];
 endmodule
