@@ -1,0 +1,146 @@
+# Tuamotu-CT implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := tuamotu_ct
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD ?= build/flow
+export FLOW_THREADS ?= 4
+export UTILIZATION ?= 51
+# placed over synthesized standard-cell area in the trial placement (runs/)
+export PLACED_GROWTH ?= 1.13
+export PLACE_DENSITY ?= 0.62
+export DIE_WIDTH ?=
+export TMPDIR := /tmp
+export TERM ?= xterm
+
+B := $(FLOW_BUILD)
+SYNTH_NETLIST := $(B)/synth/$(DESIGN).v
+export NETLIST ?= $(SYNTH_NETLIST)
+export SDC ?= constraints/$(DESIGN)_func.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+OPENROAD := openroad -exit -no_init
+
+COMMON := flow/common.tcl
+RTL := $(sort $(wildcard rtl/*.sv rtl/*.v)) $(wildcard flow/rtl_files.txt design.json)
+
+.PHONY: all synth floorplan pdn global_place place early early-global ci check-floorplan check-floorplan-global check-floorplan-bad check-flow-bad picture clean model xstate FORCE
+all: place check-floorplan early
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(B)/floorplan.odb
+pdn: $(B)/pdn.odb
+global_place: $(B)/global_place.odb
+place: $(B)/place.odb
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, never for a file's date,
+# because the checkout is laid anew each session while build/ is kept. Each
+# stamp folds in the stamp of the stage before it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage runner: log and run time under the build folder
+define run
+	@mkdir -p $(B)/logs $(B)/reports
+	@rm -f $@
+	@echo "$(1): log in $(B)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(B)/logs/times.txt
+endef
+
+$(B)/stamps/synth: FORCE
+	$(call stamp,flow/synth.tcl flow/synth_settings.tcl flow/report_units.tcl $(RTL),$(FLOW_HOME) $(PENDING_WAYS))
+
+$(SYNTH_NETLIST): $(B)/stamps/synth
+	$(call run,synth,SYNTH_OUTPUT=$(B)/synth SYNTH_SCRATCH=$(B)/synth/scratch yosys -c flow/synth.tcl)
+
+$(B)/stamps/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(COMMON) flow/scan.tcl flow/floorplan.tcl,$(FLOW_HOME) $(FLOW_THREADS) $(UTILIZATION) $(PLACED_GROWTH) $(DIE_WIDTH))
+
+$(B)/floorplan.odb: $(B)/stamps/floorplan
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(B)/stamps/pdn: $(B)/stamps/floorplan FORCE
+	$(call stamp,$< $(COMMON) flow/pdn.tcl,$(FLOW_THREADS))
+
+$(B)/pdn.odb: $(B)/stamps/pdn $(B)/floorplan.odb
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(B)/stamps/global_place: $(B)/stamps/pdn FORCE
+	$(call stamp,$< $(COMMON) flow/scan.tcl flow/global_place.tcl $(SDC),$(FLOW_THREADS) $(PLACE_DENSITY))
+
+$(B)/global_place.odb: $(B)/stamps/global_place $(B)/pdn.odb
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(B)/stamps/place: $(B)/stamps/global_place FORCE
+	$(call stamp,$< $(COMMON) flow/place.tcl $(SDC),$(FLOW_THREADS))
+
+$(B)/place.odb: $(B)/stamps/place $(B)/global_place.odb
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+# Checks
+early: $(B)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(B)/place.odb --out $(B)/early
+
+early-global: $(B)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(B)/global_place.odb --out $(B)/early
+
+check-floorplan: $(B)/place.odb
+	CHECK_DB=$(B)/place.odb CHECK_PLACED=1 $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/reports/check_floorplan.rpt
+
+# The check must fail on each fault that the bad case puts into a placed design
+BAD_CASE := tests/cases/floorplan_bad.tcl
+BAD_FAULTS := outline utilization orientation halo blockage pins layers tracks chains
+check-floorplan-bad: $(B)/global_place.odb
+	@for fault in $(BAD_FAULTS); do \
+	  log=$(B)/logs/check_floorplan_bad_$$fault.log; \
+	  CHECK_DB=$(B)/global_place.odb CHECK_CHANGE=$(BAD_CASE) CHECK_FAULT=$$fault \
+	    $(OPENROAD) flow/check_floorplan.tcl > $$log 2>&1 && { echo "$$fault: the check passed"; exit 1; }; \
+	  grep -m 1 "^MISS $$fault:" $$log || { echo "$$fault: the check failed without a $$fault miss"; tail -5 $$log; exit 1; }; \
+	done; \
+	echo "the check failed each fault of $(BAD_CASE)"
+
+# Global placement must stop on a constraint that matches nothing and on an
+# unconstrained endpoint
+BAD_CONSTRAINTS := tests/cases/sdc_unmatched.sdc tests/cases/sdc_unconstrained.sdc
+check-flow-bad: $(B)/pdn.odb
+	@mkdir -p $(B)/bad/logs
+	@cp $(B)/pdn.odb $(B)/bad/pdn.odb
+	@for sdc in $(BAD_CONSTRAINTS); do \
+	  log=$(B)/logs/check_flow_bad_$$(basename $$sdc .sdc).log; \
+	  FLOW_BUILD=$(B)/bad SDC=$$sdc timeout 600 $(OPENROAD) flow/global_place.tcl > $$log 2>&1 \
+	    && { echo "$$sdc: global placement ran on"; exit 1; }; \
+	  grep -m 1 -E "^Error: .*(problems while reading|unconstrained endpoints)" $$log \
+	    || { echo "$$sdc: global placement stopped for another reason"; tail -5 $$log; exit 1; }; \
+	done; \
+	echo "global placement stopped on each of $(BAD_CONSTRAINTS)"
+
+picture: $(B)/reports/layout.png
+$(B)/reports/layout.png: $(B)/place.odb flow/picture.py
+	PICTURE_DEF=$(B)/place.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(B)/logs/picture.log 2>&1
+
+check-floorplan-global: $(B)/global_place.odb
+	CHECK_DB=$(B)/global_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/reports/check_floorplan_global.rpt
+
+# The landing checks (scripts/ci.sh): signoff's function checks, the
+# four-state run, and the flow through global placement with its checks
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/early $(B)/synth/scratch
+	rm -f $(SYNTH_NETLIST) $(B)/synth/$(DESIGN)_hier.v $(B)/*.odb
+
+# Protocol models (outside CI; needs rumur)
+model:
+	model/murphi/run.sh
+
+xstate:
+	scripts/xstate.sh
