@@ -136,7 +136,6 @@ module ct_core #(
   // liveness register, shared by S4 and the walker
   logic [6:0]                   age_count;
   logic [PENDING_WAYS-1:0][9:0] live_backend;
-  logic [PENDING_WAYS-1:0][6:0] live_stamp;
   logic [PENDING_WAYS-1:0][6:0] age;
   logic [PENDING_WAYS-1:0]      expired;
   logic [PENDING_WAYS-1:0]      drained;
@@ -144,6 +143,7 @@ module ct_core #(
   // walker and drains
   logic [1023:0]                drain_bits;
   logic                         event_pending;
+  logic [9:0]                   event_backend;
   logic                         restart;
   logic                         sweep_end;
   logic                         steal_due;
@@ -356,17 +356,6 @@ module ct_core #(
   // liveness register, loaded by the lookup entering S4 or by the walker's read
   assign table_capture = write_slot && s1_valid && !retry_pending;
 
-  always_ff @(posedge clk) begin
-    if (table_capture) begin
-      live_backend <= way_backend;
-      live_stamp <= way_stamp;
-    end
-    else if (walk_data) begin
-      live_backend <= read_backend;
-      live_stamp <= read_stamp;
-    end
-  end
-
   // The walker reads only where its data can load at the next edge and is not needed by a
   // retrying lookup, so its check always follows in a cycle without S4.
   assign walk_read_allowed = !(read_slot && s1_valid) && !retry_now && !retry_pending;
@@ -430,14 +419,23 @@ module ct_core #(
   ct_live #(
     .PENDING_WAYS(PENDING_WAYS)
   ) liveness (
-    .backend    (live_backend),
-    .stamp      (live_stamp),
-    .age_count  (age_count),
-    .cfg_timeout(cfg_timeout),
-    .drain_bits (drain_bits),
-    .age        (age),
-    .expired    (expired),
-    .drained    (drained)
+    .clk              (clk),
+    .load_lookup      (table_capture),
+    .lookup_backend   (way_backend),
+    .lookup_stamp     (way_stamp),
+    .load_walker      (walk_data),
+    .walker_backend   (read_backend),
+    .walker_stamp     (read_stamp),
+    .age_count        (age_count),
+    .cfg_timeout      (cfg_timeout),
+    .drain_bits       (drain_bits),
+    .drain_set        (event_pending),
+    .drain_set_backend(event_backend),
+    .drain_clear      (sweep_end),
+    .backend          (live_backend),
+    .age              (age),
+    .expired          (expired),
+    .drained          (drained)
   );
 
   // walker and drain bits
@@ -451,6 +449,7 @@ module ct_core #(
     .sweep_end    (sweep_end),
     .drain_bits   (drain_bits),
     .event_pending(event_pending),
+    .event_backend(event_backend),
     .restart      (restart)
   );
 

@@ -9,10 +9,9 @@ module ct_drain (
   input  logic          sweep_end,
   output logic [1023:0] drain_bits,
   output logic          event_pending,
+  output logic [9:0]    event_backend,
   output logic          restart
 );
-  logic [9:0] event_backend;
-
   always_ff @(posedge clk) begin
     if (drain_valid && drain_ready) begin
       event_backend <= drain_backend;
