@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow, in order. Slacks are in ps at SS (setup) and
+FF (hold) with ideal clocks before the clock tree, 5% derate and the
+specification's uncertainty. Area is placed standard-cell area. A dash means
+the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`placement_1`
+     - working tree between commits ``f64fa3e`` and ``5433df7``
+     - detailed placement
+     - -92.1
+     - -66,000
+     - -6.7
+     - \-
+     - \-
+     - 43,937
+     - 5,338.8
+   * - :doc:`placement_2`
+     - commit ``912df91``
+     - detailed placement
+     - +6.1
+     - 0
+     - -9.9
+     - \-
+     - \-
+     - 45,052
+     - 5,457.4
