@@ -5,7 +5,10 @@ The plan was reviewed before design work started, by readers who had only the
 requirements and the plan and who worked concrete cases through it. Each
 finding below has a case that fails, and each was settled in the plan, in
 Tuamotu-CT interface or in the documents beside it. Bench runs are named by their
-``+test`` argument. A run marked planned does not exist yet.
+``+test`` argument, and all twelve pass on the RTL. The protocol models run with
+``make model`` and both pass. The floorplan and placement runs are ``make place
+check-floorplan``, and placed timing is read from the placement, before the
+clock tree. A run marked planned does not exist yet.
 
 First review
 ------------
@@ -48,12 +51,11 @@ First review
        case a SYN-ACK and the walker both remove one draining entry and its
        exit is counted twice.
      - high
-     - The walker's pending invalidation is forwarded into lookups of its set,
-       and a lookup's write to the same set and way cancels that way in the
-       walker's write. The walker's skip rule of R10 replaced its original
-       wait.
+     - The plan forwarded the walker's pending invalidation and cancelled it by
+       lookup writes. As built, the walker drops a visit that meets a lookup of
+       its set (I5), so the two never overlap on a set.
      - ``+test=walker``, ``+test=sweep`` (SYN and SYN-ACK aimed at the
-       walker's next set during a sweep), pipeline model (planned)
+       walker's next set during a sweep), pipeline model (passes)
    * - R4
      - Returns are held back only once the insert queue is full. Up to four
        returns are already in S0 to S5 when it fills, and the registered
@@ -95,8 +97,8 @@ First review
        ``reset_sync`` asserts and releases on the clock. Each domain sees the
        other's reset through a register.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both`` (each
-       reset started in every cycle of an AXI transfer), four-state run from X
-       (planned)
+       reset started in every cycle of an AXI transfer), four-state Icarus run
+       from X after each reset (``make xstate``)
    * - R8
      - Four facing pairs in one north band are 177.8 um wide, wider than the
        die that 51% gives. The step from 51% to 55% for 46,000 to 50,000 cells
@@ -106,9 +108,11 @@ First review
      - Utilization is defined that way and measured by a project script. The
        pending table is two tiers of two facing pairs (89 by 168 um) in the
        north-east, and the ring column (44 by 126 um) is in the south-west. The
-       floorplan script checks the fit.
-     - floorplan run at the trial netlist and at RTL freeze, with the fit check
-       and a layout picture (planned)
+       floorplan script checks the fit. Utilization is now measured on placed
+       cells (I8).
+     - trial placement and the placement of the current RTL with the fit check,
+       ``make check-floorplan`` and a layout picture; run at RTL freeze
+       (planned)
    * - R9
      - A final revision with one more select stage lands its decision on a
        write edge. The write moves two cycles later, and forwarding from one
@@ -117,8 +121,8 @@ First review
      - Both revisions keep one stage count, write schedule and forwarding
        window. The group check joins the eligibility in S3, and the pick is
        already in S4 in the base.
-     - placed timing run of S3 with the group check (planned),
-       ``+test=backtoback`` on both revisions
+     - ``+test=backtoback`` on the base; placed timing of S3 with the group
+       check and ``+test=backtoback`` on the final revision (planned)
 
 No fault was found in these cases: a lookup retried against repeated commits to
 its arc, 1,024 drain events at once, scan chains kept to one clock each, the S3
@@ -146,8 +150,10 @@ same way.
        never gets to it, and a drain sweep stops.
      - high
      - Every lookup cleans its own set of expired and drained entries, and the
-       walker skips a set that a lookup in flight will clean.
-     - ``+test=walker``, ``+test=sweep``
+       walker drops a visit of a set that a lookup in flight will clean (I4,
+       I5).
+     - ``+test=walker`` (a SYN flood on the walker's set during a sweep),
+       ``+test=sweep``, pipeline model (passes)
    * - R11
      - The constraints timed hold between ``clk`` and ``axi_clk`` with the two
        clock pins arriving together. Any skew between them at the top comes
@@ -155,8 +161,8 @@ same way.
      - high
      - The integration notes limit the pin skew to 20 ps, and the constraints
        add 20 ps to the uncertainty of the crossing paths in both directions.
-     - sign-off hold at FF with the added uncertainty, placed timing run
-       (planned)
+     - placed timing at FF with the added uncertainty (the crossing paths meet
+       hold); sign-off hold after the clock tree (planned)
    * - R12
      - With round-robin service, a SYN-ACK accepted after its SYN can be served
        first, miss, and leave the entry behind it.
@@ -181,3 +187,122 @@ same way.
        commits that remove a backend are answered before its drain event is
        sent.
      - ``+test=sweep`` (entry dead during the sweep, live after it)
+
+Changes during implementation
+-----------------------------
+
+The RTL was built differently from the plan in the places below. Each change
+was worked through in the same way, with the case that fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - I1
+     - With the hash split over S1 and S2, one cycle carries the last XOR
+       levels, the address select, the fanout to seven macros and the hold
+       delay of the macro inputs, the longest chain in front of a macro.
+     - low
+     - The whole hash is in S1 and its register holds the macro addresses, so
+       S2 holds only the address select and fanout. Latency stays at 5.
+     - placed timing (S1 and S2 outside the ten worst paths),
+       ``+test=workload`` (``miss_latency_max`` 5)
+   * - I2
+     - Two-entry skid buffers behind registered readies let a descriptor wait
+       in S0 for a frame, so a miss accepted on a frame start takes 7 cycles,
+       and the buffers add 512 flops.
+     - low
+     - One-entry input registers, with each ready raised only in the cycle
+       before a frame's issue edge and only when the registers will be empty.
+     - ``+test=workload``, ``+test=backtoback``, ``+test=backpressure``
+   * - I3
+     - Round-robin service (see R12).
+     - high
+     - Service in acceptance order, the miss first on one edge. The readies
+       alternate when both ports wait.
+     - ``+test=backtoback`` (SYN-ACK in the cycle after its retransmit and at
+       the same edge)
+   * - I4
+     - A walker that waits for every lookup of its set never reaches a set
+       that a flood keeps busy (R10), and an entry drained while a lookup of
+       its set is in flight would be live to that lookup.
+     - high
+     - Lookups clean every expired or drained way of their set in their own
+       write, and treat a drained entry as dead from the cycle its bit is set.
+     - ``+test=walker``, ``+test=sweep`` (every backend drained, entries dead
+       at once and gone after)
+   * - I5
+     - A walker that skips a set whose lookup compared before the drain bit was
+       set, or skips the last set of a sweep, leaves a drained entry that is
+       live after the sweep (Protocol models, section Counterexamples).
+     - high
+     - The walker drops a visit that meets a lookup of its set in S2 to S5, or
+       whose set a lookup reads before the walker writes. A sweep counts only
+       visits read, or dropped, after the cycle that follows the bit's setting,
+       and needs 512 of them.
+     - pipeline model (passes), ``+test=walker`` (drain beside a retransmit,
+       retransmits around the end of a sweep)
+   * - I6
+     - The output queue's ready reached 261 flops, the read side of every slot
+       included, and the push slot depended on the pop.
+     - medium
+     - A head register in front of a circular buffer. ``dec_ready`` reaches
+       only the head's load enable, the read pointer, the count and
+       ``dec_valid`` (44 flops).
+     - SBY proof of equal behaviour at the ports against the old queue (run
+       once, not kept), ``+test=backpressure``
+   * - I7
+     - A 1,024-to-1 drain-bit select per way in S4, behind the liveness
+       register, missed the trial placement by 92.1 ps on the way to the
+       insert queue.
+     - high
+     - The drain-group and age registers load with the liveness register, so
+       the group select runs in S3 and S4 needs a 32-bit select. S3 becomes the
+       tightest stage.
+     - SBY proof of equal drain and expiry results (run once, not kept), all
+       bench runs, placed timing (+6.1 ps worst, in S3)
+   * - I8
+     - A die sized for the synthesized cells at 51% placed its cells at 57.2%,
+       because scan, taps and repair add 13% of area after synthesis.
+     - medium
+     - Utilization is placed standard-cell area over the core outside the
+       macros and their 2 um halos, and the die is sized from the synthesized
+       area times 1.13, the growth of the trial placement.
+     - placement of the current RTL at 50.6%, ``make check-floorplan``
+   * - I9
+     - ``TIMEOUT`` reset to 100, which gave 1,024 x 28 = 28,672 cycles before
+       the age wrap, far less than the walker's slowest pass, so an expired
+       entry in a quiet set could turn young again.
+     - medium
+     - ``TIMEOUT`` resets to 60 and ``AGE_TICK`` to 0x3FF, which give 69,632
+       cycles against a pass of 68,608.
+     - ``+test=registers`` (defaults), ``+test=walker`` (ageing with the walk
+       on)
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - O1
+     - During a sweep, a drain event is accepted at the edge that starts the
+       S4 of a lookup that writes its set, in a walker slot. The lookup does
+       not see the bit. Two cycles later it is in the second cycle of S5, and a
+       walker visit of its set is dropped and counted. An entry of the drained
+       backend in another way of that set survives the sweep.
+     - high
+     - Not fixed. The drop in that write slot must not count, for example by
+       starting the count one cycle later.
+     - directed simulation outside the bench; bench case (planned)

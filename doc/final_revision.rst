@@ -83,7 +83,13 @@ Implementation
 
 The group check joins the point eligibility in S3, and the stage count, write
 schedule and forwarding window stay as in the base (Tuamotu-CT specification,
-section Final revision). The revision is expected near 50,000 cells, about 55%
-utilization in the base outline. It is signed off at the same targets as the
-base, and its die area and every pin's layer and position must match the base
-on both databases.
+section Final revision). A SYN's S3 ends one edge after the decision of the
+descriptor ahead of it and one edge before that descriptor's entry write. A
+lookup's rise and its own falls must therefore reach the counters at the edge
+that ends its S4. Counted at the entry write, they would come one edge too late
+for the SYN behind it.
+
+The base outline leaves room for about 49,000 placed cells at 55%
+utilization, against about 45,000 in the base. The final revision is signed off
+at the same targets as the base, and its die area and every pin's layer and
+position must match the base on both databases.

@@ -68,6 +68,16 @@ neighbours must therefore be reset with ``rst_n``.
 An AXI reset alone does not disturb traffic. It may be used on its own, for
 example when the control processor restarts.
 
+Descriptor ports
+----------------
+
+The miss and return ports accept at most one descriptor per frame between
+them, so each ready is high in at most one cycle of every two (every three
+during a drain sweep). The ready is high for that one cycle whether or not
+valid is, so a sender must raise valid without waiting for ready, and keep it
+high while it has descriptors to send. ``drain_ready`` is high in every cycle
+from the one after the memory clear ends.
+
 Credit link
 -----------
 
@@ -94,10 +104,13 @@ The control software must follow two rules that the hardware does not enforce.
   that no longer names that backend and receive the write responses of those
   commits. A SYN that still selects a draining backend creates an entry that
   is live again after the sweep.
-* Any new setting of ``AGE_TICK`` and ``TIMEOUT`` must meet the ageing rule of
-  Tuamotu-CT interface, section Walker, and ``CONTROL.WALK`` must stay set.
-  The reset values meet the rule. Without it, expired entries in quiet sets
-  can become live again.
+* Any new setting of ``AGE_TICK`` and ``TIMEOUT`` must meet the ageing rule,
+  and ``CONTROL.WALK`` must stay set. The rule compares the time an expired
+  entry takes to look young again with the walker's slowest pass, which
+  Tuamotu-CT specification, section Ageing, gives for the block as built. The
+  reset values (``AGE_TICK`` 0x3FF, ``TIMEOUT`` 60) meet it, and with that
+  ``AGE_TICK`` no larger ``TIMEOUT`` does. Without the rule, expired entries in
+  quiet sets can become live again.
 
 Pins
 ----
@@ -161,7 +174,9 @@ In shift mode ``scan_en`` is high and both clocks run at 10 ns. ``scan_en`` is
 also the test enable of every clock gate, so every scanned flop shifts. In
 functional mode ``scan_en`` must be held low. The reset synchronizers are not
 scanned, and the resets should be held high during shift so that their outputs
-stay steady. Chain lengths are given in the scan report of each revision.
+stay steady. In the newest placement of the base, chains 0 to 6 hold 632 or
+633 flops each and chain 7 holds 163. The scan report of each revision gives
+the final lengths.
 
 Hand-off
 --------

@@ -13,9 +13,12 @@ Ports
 Every input but the clocks, the resets and ``scan_en`` is registered before use,
 and every output comes from a flop. The resets go first into their
 synchronizers, and ``scan_en`` drives the scan flops and the test enable of the
-clock gates directly. The only combinational path from an input is from the ready of an output port
-(``dec_ready``, ``axil_bready``, ``axil_rready``) to the load enable of that
-port's own output register.
+clock gates directly. An input reaches its first flop through at most its
+enable gate (a valid with its registered ready, ``ins_credit`` with the clear).
+No input reaches an output through logic. The ready of an output port
+(``dec_ready``, ``axil_bready``, ``axil_rready``) goes through one gate to the
+load enables of that port's own output register and queue pointers, so a word
+is offered until it is taken and never twice.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +337,7 @@ twice.
 
 Outside a sweep the walker needs no free slot from the traffic to make
 progress: it takes a frame for itself after 64 frames without a visit. Its
-slowest full pass is therefore 512 x 65 frames, 66,560 cycles. Software must set
+slowest full pass is 512 visits of at most 67 frames, 68,608 cycles. Software must set
 ``AGE_TICK`` and ``TIMEOUT`` so that ``(AGE_TICK + 1) x (128 - TIMEOUT)`` exceeds
 this, or an expired entry that the walker has not reached can appear young
 again after its age wraps. The reset values give 1,024 x 68 = 69,632 cycles.
@@ -348,8 +351,8 @@ A drain event sets the drain bit of ``drain_backend`` and starts a sweep: the
 walker visits all 512 sets, starting from the set that it visits next. An
 event that arrives during a sweep, for a new backend or for one whose bit is
 already set, extends the sweep to a full turn from the set that the walker
-visits next. ``drain_ready`` is high whenever the core is out of reset and its
-memory clear.
+visits next. ``drain_ready`` is high from the cycle after the memory clear
+ends until the next core reset.
 When the sweep ends, every drain bit clears. ``STATUS.SWEEP`` is 1 during a
 sweep. While a sweep runs, descriptors are served at one every three cycles.
 

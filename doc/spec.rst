@@ -13,7 +13,7 @@ around eleven SRAM macros.
 
 What is seen at the ports and registers (fields, results, counters, reset
 behaviour) is given in Tuamotu-CT interface, and this page does not repeat it.
-This page says how the block produces that behaviour, and derives the sizes and
+This page says how the RTL produces that behaviour, and derives the sizes and
 margins that the implementation is held to.
 
 Design
@@ -21,23 +21,31 @@ Design
 
 A descriptor passes through the block as follows.
 
-1. It is accepted on the miss port or the return port and waits in S0 until
-   the next frame starts. Descriptors are served in acceptance order, and a
-   miss accepted on the same edge as a return goes first.
-2. S1 and S2 compute the 32-bit Toeplitz hash of the tuple under the 136-bit
-   key. Bits 31 to 24 name the arc, bits 31 to 8 are the ring position and
-   bits 8 to 0 name the pending-table set, with bit 8 as the bank.
-3. At the end of S2 the four ways of the set's bank and the three ring macros
-   take their addresses. In S3 they deliver the set (four 128-bit entries) and
-   the arc (288 bits). Writes still on their way into the set are forwarded
-   into the words, the four tuples are compared with the descriptor's tuple,
-   and each of the eight points is compared with the ring position.
-4. S4 decides. It checks each way's liveness (valid, not expired, backend not
-   draining), picks the successor point or the fallback, chooses the way to
-   write, and checks whether an arc commit landed after the arc was read.
-5. S5 holds the decision, the entry write and, for a matching SYN-ACK, the
-   insert. The decision goes to the decision port, the insert to the insert
-   queue, and the write goes into the table in the next write slot.
+1. It is accepted on the miss port or the return port into that port's input
+   register. The readies are raised only in the cycle before a frame's issue
+   edge, so the descriptor is normally issued at the next edge. Descriptors are
+   served in acceptance order, and a miss accepted on the same edge as a return
+   goes first.
+2. S1 computes the whole 32-bit Toeplitz hash straight from the input register.
+   The issue edge registers the hash, and with it the macro addresses: bits 31
+   to 24 name the arc, bits 31 to 8 are the ring position, and bits 8 to 0 name
+   the pending-table set, with bit 8 as the bank.
+3. In S2 the addresses go through the macro address selects, and the four ways
+   of the set's bank and the three ring macros sample them at the end of the
+   cycle.
+4. In S3 the macros deliver the set (four 128-bit entries) and the arc (288
+   bits). The write of the descriptor one frame ahead is forwarded into the
+   set, the four tuples are compared with the descriptor's tuple, and each of
+   the eight points is compared with the ring position. The liveness register
+   loads each way's backend and age stamp, together with the 32 drain bits of
+   the backend's group and the entry's age.
+5. S4 decides. It finishes each way's liveness (a 32-bit select of the drain
+   bit and an expiry compare), picks the successor point or the fallback,
+   chooses the way to write and lists the ways to clean. The decision enters
+   the decision queue at the end of S4.
+6. S5 holds the entry write and, for a matching SYN-ACK, the insert. The
+   decision is offered at the port in S5, and the write lands at the end of
+   the next write slot.
 
 Alongside the pipeline, the walker cleans expired entries and, after a drain
 event, entries that point at the drained backend. The AXI4-Lite slave runs on
@@ -51,14 +59,15 @@ Frames and slots
 ~~~~~~~~~~~~~~~~
 
 The macros are single-port. A descriptor reads its set once and may write it
-once, so the pending table works in frames of two cycles: a read slot, at which
-the macros of one bank sample a read address, and a write slot, at which they
-sample a write. The ring is read in read slots and written by arc commits in
-write slots. One descriptor enters S1 per frame, which is the rate of one
-descriptor every two clocks.
+once, so the pending table works in frames of two cycles, a read slot and a
+write slot. In a read slot the macros of the lookup's bank sample its read
+address, and in a write slot they sample the entry write of the descriptor one
+frame ahead. One descriptor is issued per frame, at the edge that ends the
+frame, which is the rate of one descriptor every two clocks.
 
-During a drain sweep a frame has a third cycle that belongs to the walker, and
-descriptors run at one every three clocks.
+During a drain sweep a frame has a third cycle after the write slot, the walker
+slot, and descriptors run at one every three clocks. A frame takes its length
+from ``STATUS.SWEEP`` at its first edge, so the switch happens between frames.
 
 .. list-table::
    :header-rows: 1
@@ -66,37 +75,66 @@ descriptors run at one every three clocks.
    * - Stage
      - Registered at its start
      - Work in the cycle
-   * - S0
-     - port registers, one descriptor per input
-     - acceptance order, wait for the next frame
+     - Two-cycle frame
+     - Three-cycle frame
    * - S1
-     - tuple, tag, flags, kind
-     - first half of the hash (AND with the key windows, first XOR levels)
+     - input register (tuple, tag, flags, kind)
+     - AND with the key windows and the 104-input XOR tree of every hash bit
+     - write slot
+     - walker slot
    * - S2
-     - partial sums
-     - hash completed, set and arc addresses selected and driven to the macros
+     - hash (arc, ring position, set)
+     - macro address select (clear, lookup, walker, commit), drive to the macros
+     - read slot
+     - read slot
    * - S3
-     - macro addresses (inside the macros), hash position, set
-     - macros read, bank select, forwarding, four tuple compares, eight position compares
+     - macro addresses (inside the macros)
+     - macros read, bank select, forwarding, four tuple compares, eight position
+       compares, loading of the liveness register
+     - write slot
+     - write slot
    * - S4
-     - per-way match, valid, age stamp and backend, point eligibility
-     - drain-bit and age checks, successor or fallback, victim way, retry check
+     - per-way match, valid and generation, point eligibility, liveness register
+     - drain-bit select and expiry compare, hit, successor or fallback, victim
+       way, ways to clean, retry check
+     - read slot
+     - walker slot
    * - S5
-     - decision, entry write, insert
-     - decision to the port, insert to its queue, entry write waits for the write slot
+     - way enables, new entry, removal counts; decision in the queue
+     - decision at the port, entry write at the end of the next write slot
+     - write slot
+     - read slot and write slot
 
-Only one descriptor from each input waits in S0. A port's ready is a flop, and
-the input stage raises it only when nothing accepted earlier will still be
-waiting in S0 at the next frame start. A miss therefore waits one cycle in S0
-when it is accepted between frame starts, and two when it is accepted on one.
+In a three-cycle frame S5 lasts two cycles, because the write slot that follows
+S4 is one cycle further away.
+
+Input registers
+~~~~~~~~~~~~~~~
+
+Each input port has a one-entry input register and a registered ready. The
+input stage raises a ready for one cycle per frame, in the cycle that ends one
+edge before the issue edge (the read slot of a two-cycle frame, the write slot
+of a three-cycle one), and only when no descriptor will be left in the input
+registers after the issue edge that follows. A descriptor accepted at that edge
+is hashed in the next cycle and issued at the edge after it, so it never waits
+in the input register beyond S1. This replaces the two-entry skid buffers of the
+plan. It costs no rate, because a frame issues only one descriptor anyway.
+
+When both ports have a descriptor waiting, the readies alternate between them
+from frame to frame. When both readies are high and both ports transfer at one
+edge, the miss is issued first and the return one frame later. The readies then
+stay low for that frame. The return's ready also needs room in the insert queue
+(see Insert queue and credits). No descriptor is ever issued ahead of one that
+was accepted before it.
 
 Example: a SYN and its retransmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SYN A and its retransmit B arrive two cycles apart for set 0x0A5 (bank 0).
-Frames start at odd edges. Read slots are therefore at odd edges and write
-slots at even ones. Each row gives what is registered at that edge and what happens in
-the cycle after it.
+SYN A and its retransmit B are accepted two cycles apart for set 0x0A5 (bank
+0), in two-cycle frames. Issue edges are the odd edges, read slots end at even
+edges and write slots at odd ones. Each row gives what is registered at that
+edge and what happens in the cycle after it. The last column gives what the
+bank 0 macros sample at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -104,56 +142,56 @@ the cycle after it.
    * - Edge
      - SYN A
      - Retransmit B
-     - Bank 0 macros
+     - Bank 0 macros sample
    * - 0
-     - accepted, waits in S0
+     - accepted into the miss input register, S1 hash
      -
      -
    * - 1
-     - S1, first half of the hash
+     - issued, S2, set 0x0A5 and its arc driven to the macros
      -
-     -
-   * - 2
-     - S2, hash done, set 0x0A5 and its arc driven
-     - accepted, waits in S0
-     -
-   * - 3
-     - S3, set and arc read, no way matches the tuple, point 2 is the first point above the hash position
-     - S1
-     - read of set 0x0A5 for A
-   * - 4
-     - S4, way 0 is not live, decision ``SYN_POINT``, new entry for way 0 with point 2's backend
-     - S2
      - write slot (an earlier descriptor's write, or free)
-   * - 5
-     - S5, decision loaded into the port register, ``dec_valid`` high
-     - S3, the macros still hold the old set, A's write is forwarded from S5 and B matches way 0
+   * - 2
+     - S3, set and arc read, no way matches the tuple, point 2 is the first
+       point above the hash position
+     - accepted, S1 hash
+     - read of set 0x0A5 for A
+   * - 3
+     - S4, way 0 is not live, decision ``SYN_POINT``, new entry for way 0 with
+       point 2's backend
+     - issued, S2
+     - write slot
+   * - 4
+     - S5, decision in the queue head, ``dec_valid`` high
+     - S3, the macros still hold the old set, A's entry is forwarded from S5
+       and B matches way 0
      - read of set 0x0A5 for B
-   * - 6
+   * - 5
      - decision taken, entry written to way 0
      - S4, way 0 is live, decision ``SYN_HIT`` with A's backend, entry unchanged
      - write of A's entry
-   * - 7
+   * - 6
      -
-     - S5, decision loaded, ``dec_valid`` high
+     - S5, decision in the queue head, ``dec_valid`` high
      - read slot (next descriptor)
-   * - 8
+   * - 7
      -
      - decision taken
      - write slot, nothing for B
 
-B's read at edge 5 comes one edge before A's write at edge 6, and it is the S5
+B's read at edge 4 comes one edge before A's write at edge 5, and it is the S5
 register that lets B see A's entry. A descriptor one more frame behind (read at
-edge 7) finds A's entry in the macro itself. One register of forwarding is
+edge 6) finds A's entry in the macro itself. One register of forwarding is
 therefore enough at two cycles per frame, and also at three, because the write
-slot always comes before the read slot of the descriptor two frames behind.
+slot of one frame always comes before the read slot of the frame after it.
 
 Example: a SYN and its SYN-ACK
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a SYN and its SYN-ACK are accepted on the same edge, the SYN goes first.
-Take SYN A and SYN-ACK C both accepted at edge 0. A runs as in the previous
-example. C waits one more frame in S0 and enters S1 at edge 3.
+Take SYN A and SYN-ACK C, both accepted at edge 0. A runs as in the previous
+example. C stays in the return input register for one more frame, is hashed in
+the cycle before edge 3 and is issued at edge 3, so from then on it runs as B
+did.
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +200,25 @@ example. C waits one more frame in S0 and enters S1 at edge 3.
      - SYN A
      - SYN-ACK C
    * - 0
-     - accepted
-     - accepted, behind A
-   * - 3
+     - accepted, S1
+     - accepted, waits behind A
+   * - 2
      - S3, no way matches the tuple
-     - S1
-   * - 5
-     - S5, decision ``SYN_POINT``
+     - S1 hash
+   * - 3
+     - S4, decision ``SYN_POINT``
+     - issued, S2
+   * - 4
+     - S5, decision offered
      - S3, A's entry forwarded from S5, C matches way 0
-   * - 6
+   * - 5
      - decision taken, entry written
      - S4, way 0 is live, decision ``ACK_MATCH``, way 0 to be invalidated
-   * - 7
+   * - 6
      -
-     - S5, decision and insert loaded, ``ins_valid`` high if a credit is held
-   * - 8
+     - S5, decision offered, insert queued and ``ins_valid`` high if a credit
+       is held
+   * - 7
      -
      - decision taken, way 0 written invalid
 
@@ -187,17 +229,20 @@ Latency
 ~~~~~~~
 
 Latency counts from the edge that accepts a miss to the edge that takes its
-decision. With no wait, a miss accepted just before a frame start spends one
-cycle in S0 and five in S1 to S5, and its decision is taken at the sixth edge
-(A above). A miss accepted on a frame start waits one more cycle, and the count
-is 7. Both are within the limit of 8.
+decision. A miss is hashed in the cycle after its acceptance and spends four
+more cycles in S2 to S5, so its decision is taken at the fifth edge (A above).
+That holds in three-cycle frames too, because the ready there opens in the
+write slot and S4 falls in the walker slot, so S5 starts in the next read slot.
+The bench's workload run measures ``miss_latency_max`` at 5.
 
-During a sweep frames are three cycles long, and the wait in S0 is one to three
-cycles, which gives 6 to 8. The walker's own frames outside a sweep (see
-Walker, ageing and drains) are known in advance, and the input stage keeps its
-readies low before them. No accepted descriptor waits through one. A return
-accepted on the same edge as a miss waits a frame more (8 cycles), and returns
-are not held to the latency limit. What lengthens latency beyond this is
+Without contention, the one longer case is a frame that the walker takes for
+itself outside a sweep (see Walker). The input stage does not hold its ready
+back for it, so a miss accepted just before that frame waits one frame and is
+decided after 7 cycles. Both are within the limit of 8.
+
+A return accepted at the same edge as a miss waits one frame more (7 cycles, 8
+in three-cycle frames, 9 if the walker also takes the frame), and returns are
+not held to the latency limit. What lengthens latency beyond this is
 contention: an arc retry, a decision queue that ``dec_ready`` has filled, or an
 insert queue waiting for credits.
 
@@ -228,95 +273,138 @@ Each macro sits behind its wrapper (``sram_256x128`` or ``sram_256x32``). A
 pending entry is exactly one 128-bit word, and an arc word is exactly 288 bits
 across the three ring macros. Their fields are given in Tuamotu-CT interface,
 sections Pending entry and Arc word and successor select. The macros have no
-write mask, and a write is always a whole word. Because each way is its own macro,
-a lookup can write several ways of its set in one write slot (a new entry in
-one way and invalidations in others). The three ring macros are always read
-together and written together, and they cannot hold half an arc.
+write mask, and a write is always a whole word. Because each way is its own
+macro, a lookup can write several ways of its set in one write slot (a new
+entry in one way and invalidations in others). The three ring macros are always
+read together and written together, and they cannot hold half an arc.
 
-After a core reset the block writes zero to all 256 words of each macro,
-all macros in parallel, which takes 256 cycles. A zero entry is invalid and a
-zero arc word has no eligible point.
+After a core reset the block writes zero to all 256 words of each macro, all
+macros in parallel, which takes 256 cycles. A zero entry is invalid and a zero
+arc word has no eligible point.
 
 The kit's fakeram Liberty gives a clock-to-output of 218 ps, and a setup and a
 hold of 50 ps on every input. It is a single typical model (0.7 V, 25 C) that
-is used at all corners. Each timing figure below that involves a macro is
-therefore an estimate that rests on it.
+is used at all corners, so the constraints derate the macros by 10% instead of
+the 5% of the standard cells. Each timing figure below that involves a macro is
+an estimate that rests on that model.
 
 Forwarding
 ----------
 
-A lookup reads its set one write slot too early to see the write of the
-descriptor one frame ahead. Two sources are therefore forwarded into the four
-ways before the tuple compare in S3.
+A lookup reads its set one edge too early to see the write of the descriptor
+one frame ahead. The S5 entry write is therefore forwarded into the four ways
+in S3, when it is for the same set: each way that it writes is replaced by the
+written word (a new entry, or an invalid word). The forwarded tuple is compared
+outside the macro path, so the forwarding select acts on one match bit per way
+and on the narrow fields (valid, backend, generation, stamp).
 
-* The S5 entry write, when it is for the same set and has not reached the
-  macros yet. Each way that it writes is replaced by the written word (a new
-  entry, or an invalid word).
-* The walker's pending invalidation, when it is for the same set. Each way that
-  the walker will invalidate is seen as invalid.
+Nothing else needs forwarding. The walker never has a write pending on a set
+that a lookup has read or is about to write (see Walker), so the plan's
+forwarding of the walker's invalidation and its cancellation by lookup writes
+are not built.
 
 The compare covers all four ways at 104 bits each, right at the bank-select
-outputs in the way's channel. The final revision keeps this stage count, write
-schedule and forwarding window, and forwarding is the same in both
-revisions.
+outputs in each way's channel. The final revision keeps this stage count,
+write schedule and forwarding window.
 
 Arc commit and retry
 --------------------
 
 Software fills the staging register (nine words) and writes ``COMMIT``. The
-staging register and the commit logic sit in the core domain. The commit waits
-for the next write slot, writes the three ring macros at that one edge, and
-only then lets the slave send the write response. Any lookup that reads the arc
+staging register and the commit logic sit in the core domain. The commit writes
+the three ring macros in the first cycle in which no lookup reads the ring,
+which is any cycle but the read slot of a frame with a lookup in S2, and only
+then lets the slave send the write response. Any lookup that reads the arc
 after that edge gets the new word.
 
-A lookup that read the arc at the read slot just before the commit's write
-slot is in S4 when the commit lands and has not been decided. S4 compares its
-arc number with the committed arc and, if they match, retries it instead of
-deciding. A retried lookup goes back to S3 at the next read slot, reading its
-set and its arc again. The descriptors behind it move back one frame, and
-decisions keep their order. A second commit to the same arc during the retry
-retries it again. An entry and its insert carry the generation of the arc word
-that the decision finally used. ``ARC_RETRIES`` counts each retry.
+A lookup in S3 in the cycle in which a commit to its arc is written has read
+the old word and would decide with it after the commit. It is retried instead.
+It keeps its table view and its ways in the liveness register, reads the arc
+again in the next read slot, passes S3 again for the ring only, and then
+decides. The drain and age state of its ways is recomputed at every edge, so
+the decision sees the state of the cycle in which it is taken. The descriptor
+behind it is issued one frame later, and decisions keep their order. A commit
+in any other cycle meets no lookup that still has to read the arc, so no other
+case needs a retry. An entry and its insert carry the generation of the arc
+word that the decision used. ``ARC_RETRIES`` counts each retry.
 
-A retried lookup is decided three cycles after the commit that retried it (four
-during a sweep). The next commit needs its write response to cross to the AXI
-domain and a new access to cross back, which takes longer. A lookup is
-therefore retried at most once per commit and cannot be starved.
+A retried lookup is decided three cycles after the commit edge that retried it
+(four in three-cycle frames). The next commit needs its write response to cross
+to the AXI domain and a new access to cross back, which takes longer. A lookup
+is therefore retried at most once per commit and cannot be starved.
 
-Walker, ageing and drains
--------------------------
+Walker
+------
 
-The walker visits the 512 sets in turn. A visit reads a set, invalidates the
-ways that are valid and expired or drained, and writes them back. It uses the
-slots that descriptors leave free: a read slot or write slot of the bank that
-the current descriptors do not use, and every slot of an idle frame. The rules
+The walker visits the 512 sets in turn. A visit reads a set, checks its ways
+and writes back the ways that are valid and expired or drained. The rules
 below carry out Tuamotu-CT interface, section Walker.
 
-* A lookup also cleans its own set. A set with traffic does not wait for the
-  walker.
+* A lookup cleans its own set. Every way that it sees valid and expired or
+  drained is invalidated in its own write, so a set with traffic does not wait
+  for the walker.
 * A drained entry is dead to lookups as soon as its drain bit is set, whether or
   not the walker has reached it.
-* When the walker's next set has a lookup in flight that has still to check its
-  ways' liveness (in S2 to S4, or retrying), the walker leaves the set to that
-  lookup and moves on. The lookup sees the same drain bits and age count as the
+* A visit that meets a lookup of its set in flight is dropped, and the walker
+  moves to the next set. In flight means in S2 to S5, including a lookup
+  waiting for a retry. The lookup sees the same drain bits and age count as the
   walker would, and cleans the set.
-* When the walker's next set has a lookup in S5 and no later lookup of that set
-  in S2 to S4, the lookup in S5 checked liveness a cycle earlier, possibly before a drain bit was set. The
-  walker waits for that write slot and then visits the set normally. Without
-  this wait, an entry for a backend drained in that cycle could outlive the
-  sweep.
-* While the walker's invalidation of a set waits for its write slot, it is
-  forwarded into lookups of that set (see Forwarding). If a lookup's write
-  reaches the same set first, the walker drops the ways that the lookup wrote.
-  Every removal is then counted once, by the write that makes it.
+* A visit whose set is read by a lookup after the walker's own read, and before
+  the walker's write, is also dropped, for the same reason.
 
-Outside a sweep, and with ``CONTROL.WALK`` set, the walker takes a whole frame
-for itself after 64 frames without a visit. It reads in that frame's read slot
-and writes in the write slot that the missing descriptor leaves free one frame
-later. Under full traffic confined to the bank of the walker's next set, this
-costs one frame in 65, and the rate can fall to 130 clocks for 64 descriptors
-(2.03). Traffic spread over both banks gives the walker free slots, and it
-then has no need to take a frame.
+With these rules a walker visit and a lookup of the same set never overlap, so
+no entry is lost and no removal is counted twice. The walker is also the only
+user of the liveness register besides S4, which is why it is small (319
+cells).
+
+Visits
+~~~~~~
+
+A visit takes four steps, one at a time.
+
+1. Read. The walker reads its set in a cycle where its bank is idle, no lookup
+   reads a set and no lookup waits for a retry. It never reads in a read slot that has a lookup, even in
+   the other bank, because its data would then load the liveness register at
+   the same edge as that lookup's.
+2. Data. The set comes out of the macro, and the liveness register loads the
+   walker's four ways at the end of the cycle. That edge never starts an S4.
+3. Check. The ways to remove and the removal counts are registered.
+4. Write. The walker writes the ways to remove in the first cycle in which its
+   bank is idle. A visit that has nothing to remove ends here without a write.
+
+The visits are not overlapped, so a visit takes four cycles at least. At idle
+a sweep of 512 sets therefore takes 512 x 4 = 2,048 cycles, plus the few cycles
+between the drain event and the first visit. The walker run of the bench sees
+``STATUS.SWEEP`` fall 2,039 to 2,060 cycles after a drain event at idle (it
+polls the register over AXI, so it sees a window). Under full traffic in
+three-cycle frames, the walker slot is always free to read and to write, so a
+visit takes at most six cycles (read in a walker slot, write in the next one,
+read again in the next write slot or walker slot). A sweep under full traffic
+therefore takes at most about 3,080 cycles (3.3 us).
+
+Outside a sweep the walker visits only while ``CONTROL.WALK`` is set, and it
+then uses the free slots that the traffic leaves. Random traffic over both
+banks leaves plenty.
+
+The frame taken for the walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Traffic that keeps the walker's bank busy in every slot, with a write from
+every lookup, leaves the walker nothing. For that case, outside a sweep and
+with ``CONTROL.WALK`` set, the walker counts frame
+ends since its last visit ended (a dropped visit counts as a visit). When the
+count reaches 64, the next issue edge issues no descriptor. The frame after it
+has no lookup in S2, so the walker reads in its read slot, and the frame after
+that has no S5 write, so the walker writes in its write slot. The visit then
+ends and the count restarts.
+
+At worst the walker thus makes one visit every 67 frames: the visit ends, 64
+frames are counted, the next frame still issues, the following frame is the
+one taken, and the visit ends one frame after that. Full traffic confined to
+the walker's bank then runs at 134 clocks for 66 descriptors (2.03 clocks per
+descriptor), and a miss accepted just before the taken frame is decided after
+7 cycles. The walker's slowest full pass outside a sweep is 512 x 67 = 34,304
+frames, or 68,608 cycles.
 
 Ageing
 ~~~~~~
@@ -324,42 +412,90 @@ Ageing
 The age count is 7 bits, and an entry is expired when the count minus its
 stamp, modulo 128, is at least ``TIMEOUT``. An expired entry that nobody
 removes looks young again after ``128 - TIMEOUT`` more ticks. The walker must
-therefore reach every set within that time.
+therefore reach every set within that time, and the rule for software follows
+from the slowest pass.
 
-Its slowest pass outside a sweep is one visit per 65 frames, which is 512 x 65
-= 33,280 frames, or 66,560 cycles. The rule for software follows.
-
-``(AGE_TICK + 1) x (128 - TIMEOUT) > 66,560``
+``(AGE_TICK + 1) x (128 - TIMEOUT) > 68,608``
 
 For example, ``AGE_TICK`` = 0x3FF (1,024 cycles a tick) allows ``TIMEOUT`` up
-to 62 (1,024 x 66 = 67,584 cycles). The reset values (0x3FF and 60) give
-1,024 x 68 = 69,632 cycles and meet the rule. While ``CONTROL.WALK`` is 0 the walker
+to 60 (1,024 x 68 = 69,632 cycles). The reset values are 0x3FF and 60, so they
+meet the rule with one tick to spare. While ``CONTROL.WALK`` is 0 the walker
 moves only during sweeps, and no setting meets the rule for sets without
 traffic.
 
+Liveness register
+~~~~~~~~~~~~~~~~~
+
+The liveness register holds, for each of the four ways of the set in S4 or of
+the set that the walker checks, the backend, the stamp, the 32 drain bits of
+the backend's group (backend bits 9 to 5) and the entry's age at the current
+and at the next count. It is loaded at the end of S3 by the lookup, or at the
+end of the walker's data step, and it holds through a retry. The group select
+(a 32-to-1 select of 32-bit words) and the age subtraction therefore run in S3,
+and S4 keeps only a 32-bit select of the drain bit (backend bits 4 to 0), a
+7-bit compare with ``TIMEOUT`` and the choice between the two ages.
+
+The early part is reloaded at every edge, also while the ways hold, and the
+register corrects for what happens at its load edge: a drain bit that an event
+sets at that edge, the bits that clear at the end of a sweep, and a step of the
+age count. Its outputs are therefore exactly the state of the cycle in which
+they are used. A drain bit set at the edge that starts an S4 is seen by that
+S4.
+
 Drains
-~~~~~~
+------
 
 A drain event sets one of 1,024 drain bits, one per 10-bit backend, and starts
-a sweep. The bits are flops, not a macro, for three reasons. Every lookup reads
-four of them in S4 (one per way) and each walker visit reads four more, which
-makes eight read ports. An event must set its bit in the cycle after it is
-accepted. At the end of a sweep all 1,024 clear at once. Each read port is a
-1,024-to-1 multiplexer selected by a backend number read from the table.
+or extends a sweep. The bits are flops, not a macro, because an event must set
+its bit in the cycle after it is accepted, all 1,024 clear at once at the end
+of a sweep, and four read ports (one per way of the liveness register) read
+them in every cycle.
 
-The bit is set at the edge after the event is accepted, and a lookup in S4
-from then on sees it. A descriptor accepted at the event's edge or later
-reaches S4 at least four cycles after it and always sees the bit. That is
-more than Tuamotu-CT interface, section Drain events, promises. The walker's
-first visit of the sweep comes after the bit is set, and the S5 rule above
-covers the lookup that checked liveness just before.
+The event is accepted at one edge and its bit is set at the next. A lookup
+whose S4 starts at that second edge or later sees the bit. In two-cycle frames
+that covers every descriptor accepted after the event and those accepted up to
+two cycles before it, which is more than Tuamotu-CT interface, section Drain
+events, promises. The bench's walker run shows the edge: a retransmit accepted
+two cycles before the event gets a new backend, and one accepted three cycles
+before it hits the old entry.
 
-A sweep visits all 512 sets from the walker's next set, one set per frame. In
-each walker cycle it reads one set and writes the set it read a frame earlier,
-alternating banks, so that the read and the write never meet on one macro. A
-sweep takes 512 frames of three cycles, which is 1,536 cycles (about 1.45 us).
-An event during a sweep extends it to a full turn from the walker's next set,
-so a sweep ends 1,536 cycles after its last event.
+Sweeps
+~~~~~~
+
+The cycle after the bit is set, the sweep restarts. It then needs 512 counted
+visits, starting from the walker's current set. A visit counts when its read
+comes after the restart cycle, and a dropped visit counts when it is dropped
+after the restart cycle. The visit under way at the restart does not count, so
+a turn that starts during a visit ends by visiting that set again. An event
+during a sweep restarts the count, which extends the sweep to a full turn from
+there. After the last counted visit ``STATUS.SWEEP`` falls and, one cycle
+later, every drain bit clears. A bit that an event sets in that cycle survives
+the clear and starts a new sweep.
+
+The counting rule is what makes dropping safe. A lookup that causes a counted
+visit to be dropped is meant to reach S4 after the bit was set, so that it
+removes the drained entries of its set itself. The Protocol models document,
+section Counterexamples, gives the cases that the walker's rules must survive
+(a lookup that compared before the bit was set, and a set left to a lookup at
+the very end of a sweep), and the bench's walker run repeats each of them at
+the ports.
+
+Known fault
+~~~~~~~~~~~
+
+One case escapes the counting rule. In a three-cycle frame S5 lasts two
+cycles, so a lookup in the second cycle of S5 (the write slot) decided two
+cycles earlier, in the walker slot. When a drain event is accepted at the edge
+that starts that S4, the lookup does not see the bit, yet a walker visit of its
+set dropped in that write slot comes after the restart cycle and counts. If the
+lookup writes its set (so that it is still in flight) and the set holds an
+entry of the drained backend in another way, that entry outlives the sweep and
+is live again when the bits clear. A directed simulation outside the bench
+shows it for an event accepted while a sweep runs. The fix is open, and Tuamotu-CT
+design review lists it.
+
+Software rule
+~~~~~~~~~~~~~
 
 The drain bits do not enter the successor select. Software commits arc words
 without the backend, and waits for their responses, before it sends the drain
@@ -370,37 +506,46 @@ afterwards if the walker had already passed its set.
 Queues, reservation and credits
 -------------------------------
 
-Decision queue
-~~~~~~~~~~~~~~
+Output queues
+~~~~~~~~~~~~~
 
-Decisions leave through an 8-entry queue whose head is the port register. The
-ready of the decision port drives that register's load enable through one gate,
-so a word is offered until it is taken and never twice. With ``dec_ready`` high
-the queue is bypassed and a decision reaches the port at the edge that ends S4.
+The decision queue and the insert queue are one design, 8 entries deep. The
+head register drives the port, and a circular buffer of seven slots sits
+behind it, with one-hot write and read pointers and a count of 0 to 8. A push
+into an empty queue loads the head. A push into an occupied queue writes the
+slot at the write pointer whether or not the head is taken in that cycle, so
+the push never waits for the pop. A pop reloads the head from the oldest slot,
+or straight from the push when nothing else is behind the head.
 
-S0 lets a descriptor into S1 only while the queued decisions plus the
-descriptors in S1 to S5 are fewer than 8. At one descriptor a frame, S1 to S5
-hold at most three. The pipeline keeps its full rate until five decisions are
-queued, which is about ten cycles of ``dec_ready`` low. After that, S0 stops,
-the input readies fall, and no decision is ever dropped.
+``dec_ready`` goes through one AND gate with ``dec_valid``, and that pop drives
+only the head's load enable, the read pointer, the count and ``dec_valid`` (44
+flops). A word is offered until it is taken and never twice. With
+``dec_ready`` high the queue holds at most the head, and a decision reaches the
+port at the edge that ends S4.
+
+S1 issues a descriptor only while the lookups in S2 to S4 and the queued
+decisions leave room for it in the queue. At one descriptor a frame the
+pipeline keeps its full rate until seven decisions are queued, which takes
+seven frames (fourteen cycles) of ``dec_ready`` low. After that, issue stops, the input
+readies stay low, and no decision is ever dropped.
 
 Insert queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each accepted return reserves an insert-queue entry at acceptance, and a return
-that misses gives its entry back in S4. ``ret_ready`` is raised only when an
-entry is still free after counting the reservations of the returns in S0 to S5
-and the one return that a ready already high can still admit. S0 to S5 hold at
-most four returns (one waiting in S0 and three in S1 to S5 at one a frame).
-The count is at most five, and the queue of 8 covers it with three to spare.
-An insert is therefore never dropped, and S5 never waits for the insert queue.
+The return port's ready rises only while the returns in the input register, in
+S2 to S4 and in the insert queue are fewer than 8, so with the one return that
+the ready then admits the queue of 8 is never overrun. A return that misses
+leaves the count at the end of S4. An insert is therefore never dropped, and
+S5 never waits for the insert queue.
 
-Inserts leave in order, at most one a cycle, while a credit is held. The block
-starts with 8 credits after each core reset and its memory clear, and the
-count saturates at 15. At the highest insert rate, one every two cycles, 8
-credits keep the link busy as long as a credit returns within 16 cycles of the
-insert that spent it. When the receiver stops returning credits, the queue fills and
-the reservations then hold returns back at ``ret_ready``.
+Inserts leave in order, at most one a cycle, while a credit is held. The head
+is sent in the cycle after it is known to be there with a credit in hand, so an
+insert leaves in S5 of its SYN-ACK at the earliest. The block starts with 8
+credits after each core reset and its memory clear, and the count saturates at
+15. At the highest insert rate, one every two cycles, 8 credits keep the link
+busy as long as a credit returns within 16 cycles of the insert that spent it.
+When the receiver stops returning credits, the queue fills and the reservations
+then hold returns back at ``ret_ready``.
 
 Clocks and resets
 -----------------
@@ -444,80 +589,117 @@ that chain in its slowest case.
 Each ``clock_gate`` is forced open while its domain is in reset, so gated
 registers see clock edges and take their reset values. After the core's
 synchronized reset releases, the block clears every macro (256 cycles) and
-keeps its ports not ready until the clear ends.
+keeps its ports not ready until the clear ends. The walker starts at set 0
+after a core reset. Tuamotu-CT interface does not fix the start set, and no
+behaviour at the ports depends on it.
+
+Register defaults
+~~~~~~~~~~~~~~~~~
+
+``AGE_TICK`` resets to 0x3FF and ``TIMEOUT`` to 60, which meet the walker's
+ageing rule above. ``CONTROL.WALK`` resets to 1.
 
 Timing budgets
 --------------
 
 The budgets below use the corner of the targets (SS, 0.63 V, 100 C), a setup
-uncertainty of 28 ps, and a 5% derate on the data path. For the flops we take
-the kit's LVT scan flop at SS (``SDFHx1``, 20 ps input slew, about 3 fF load):
-clock-to-output 73 ps and setup 25 ps. After clock tree synthesis the derate
-also applies to the clock branches below their common point, which the placed
-timing run includes and these budgets do not. All figures are estimates until
-the first synthesis and the placed timing run replace it.
-
-S3, from the macros to the S3 registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+uncertainty of 28 ps, and the derates of the constraints: 5% on the standard
+cells and nets, 10% on the macros. For the flops we take the kit's LVT scan
+flop at SS (``SDFHx1``): clock-to-output 73 ps (77 ps derated) and setup 25 ps.
+Each stage is given its budget for logic and wire, derated and before the
+derate, and the worst path that the newest placement found in it. That run
+places the netlist with ideal clocks, so the clock tree's skew is still to
+come.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - ps
-   * - Period
-     - 943
-   * - Setup uncertainty
-     - -28
-   * - Macro clock-to-output, 218 + 5%
-     - -229
-   * - Setup of the S3 register
-     - -25
-   * - Left for bank select, forwarding, compare and wire (derated)
-     - 661
-   * - Same, before the 5% derate
-     - 630
-
-The logic is a 2-to-1 bank select, a 3-to-1 forwarding select, and a 104-bit
-equality (one XOR level and a seven-level AND tree), which we expect at about
-350 ps including the short wire across an 11 um channel. The ring side is a
-24-bit magnitude compare per point, which is shallower. We estimate the whole
-S3 path at about 600 ps of 943.
-
-S2, from the S2 registers to the macro inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ps
-   * - Period
-     - 943
-   * - Setup uncertainty
-     - -28
-   * - Macro setup
-     - -50
-   * - Launch clock-to-output, 73 + 5%
-     - -77
-   * - Left for the last hash levels, address select, fanout, hold delay and wire (derated)
+   * - Stage
+     - From
+     - To
+     - Launch (ps)
+     - Setup (ps)
+     - Left, derated (ps)
+     - Left, before derate (ps)
+   * - S1
+     - input registers
+     - hash register
+     - 77
+     - 25
+     - 813
+     - 774
+   * - S2
+     - hash register
+     - macro address, enable and data inputs
+     - 77
+     - 50
      - 788
-   * - Same, before the 5% derate
      - 750
+   * - S3
+     - macro outputs
+     - S4 register, liveness register
+     - 240
+     - 25
+     - 650
+     - 619
+   * - S4
+     - S4 and liveness registers
+     - S5 register, queue head and slots
+     - 77
+     - 25
+     - 813
+     - 774
 
-The address fans out to the four ways of a bank and the three ring macros, and
-the select between lookup, retry, walker, commit and clear sits in front of
-it. We estimate the whole S2 path at about 670 ps of 943, with the hold delay
-below.
+Each figure is 943 ps less 28 ps of uncertainty, the launch and the setup.
+
+S1 and S2
+~~~~~~~~~
+
+S1 holds the whole hash: the input select between the two input registers, an
+AND with the key window and a 104-input XOR tree (seven levels of two-input
+XOR) for each of the 32 bits. The plan split the hash over two stages. The
+built pipeline computes it in one, so the macro addresses are registered at
+the end of S1 and S2 holds only the address selects, the fanout to the four
+ways of each bank and the three ring macros, and the hold delay of the macro
+inputs. Neither stage appears among the worst paths of the placement.
+
+S3
+~~
+
+S3 has two kinds of path. The tuple side is the 2-to-1 bank select, the
+forwarding select and a 104-bit equality per way, into the S4 register. The
+ring side is a 24-bit magnitude compare per point. The longer one is the load
+of the liveness register: the bank select and forwarding select of each way's
+backend, the choice between lookup and walker, and the 32-to-1 select of the
+backend's drain-bit group, whose five select bits fan out to 1,024 inputs per
+way.
+
+In the newest placement every one of the ten worst paths of ``clk`` ends at
+the drain-group bits of the liveness register, with a slack of +6.1 ps (the
+path from the set in the hash register through the forwarding compare) and
++8.2 ps (from a macro output, whose clock-to-output there is 239.8 ps with its
+derate). S3 is now the tightest stage.
+
+S4
+~~
+
+S4 is the 32-bit drain-bit select (an AND with a one-hot mask and an OR of 32
+bits), the expiry compare, the live ways, hit and victim way (age compares
+between the four ways), the successor pick, and the decision and insert words
+into the queues. Before the liveness register took the group select, S4 read a
+1,024-to-1 select per way, and the trial placement's worst path ran from the
+liveness register through it to an insert-queue slot at -92.1 ps. With the
+select moved, S4 is no longer among the ten worst paths of the newest
+placement.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At FF the flop's clock-to-output is about 38 ps, or 36 ps with the early
-derate, while a macro input needs 50 ps of hold plus 8 ps of uncertainty. Each
-macro input net therefore needs about 22 ps of extra delay, placed in the
-way's channel next to the macro pins. At SS that delay costs part of the S2
-budget above.
+At FF a macro input needs 50 ps of hold plus 8 ps of uncertainty, while a flop
+and one gate reach it in about 51 ps. The newest placement shows the ring data
+inputs short by up to 9.9 ps, before the clock tree and hold repair. The repair
+places the delay in the ways' channels and the ring channel, next to the macro
+pins, and at SS that delay comes out of the S2 budget.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -525,10 +707,10 @@ Port budgets
 Each interface's budget is the outside's share of the cycle, for its inputs
 and outputs alike, counted from the mean clock arrival at the block's port
 registers. The inside share is the period less the budget and the 28 ps of
-uncertainty. Every input goes straight into a flop and every output comes
-straight from one. The inside share holds only wire and buffers, except on
-the decision port, where ``dec_ready`` also drives the gate to its output
-register's load enable.
+uncertainty. Every data input goes straight into a flop and every output comes
+straight from one. The valid inputs pass one AND gate with their registered
+ready on the way to the input registers' load enables. The decision port's
+``dec_ready`` drives its gate to the queue (see Output queues).
 
 .. list-table::
    :header-rows: 1
@@ -570,23 +752,24 @@ register's load enable.
      - 918
 
 The tightest is the ready gate of the decision port: 943 - 470 - 28 = 445 ps
-for the input wire, one gate, the fanout to 33 load enables and the register's
-setup. With the 25 ps setup and the derate taken off, about 400 ps remain.
-``axil_bready`` and ``axil_rready`` do the same within 918 ps.
+for the input wire, one gate, the fanout to 44 flops and their setup. With the
+25 ps setup and the derate taken off, about 400 ps remain. ``axil_bready`` and
+``axil_rready`` do the same within 918 ps, each into its own channel's output
+register.
 
 Scan and clock gating
 ---------------------
 
-Every flop except the reset synchronizers is a scan flop. There are eight
-chains, and no chain mixes clocks: chains 0 to 6 are on ``clk`` and chain 7 is
-on ``axi_clk``. No lockup latch is needed. Chain lengths are set at scan
-insertion, which balances the seven ``clk`` chains, and the scan run records
-them.
+Every flop except the four reset synchronizer flops is a scan flop. There are
+eight chains, and no chain mixes clocks: chains 0 to 6 are on ``clk`` and chain
+7 is on ``axi_clk``. No lockup latch is needed. Scan insertion balances the
+seven ``clk`` chains. In the newest placement they hold 632 or 633 flops each
+and chain 7 holds 163.
 
 Clock gates are ``clock_gate`` wrappers around the kit's integrated clock gate.
 Their test enable is ``scan_en``, which makes the gated registers shift in
-shift mode, and their enable is forced high while the domain is in reset. In shift mode
-both clocks run at 10 ns and ``scan_en`` is high.
+shift mode, and their enable is forced high while the domain is in reset. In
+shift mode both clocks run at 10 ns and ``scan_en`` is high.
 
 Floorplan
 ---------
@@ -594,67 +777,145 @@ Floorplan
 Size
 ~~~~
 
+Synthesis gives about 40,000 standard cells. The table lists each unit, from
+the synthesis report that keeps the hierarchy (41,068 cells in all). The
+flattened netlist that the flow places has 39,990 cells and 4,867.2 um2.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells after synthesis (estimate)
-   * - Input stage and S0
+     - Cells
+     - Flops
+     - Area (um2)
+     - Plan estimate
+   * - Input registers and readies
+     - 1,422
+     - 263
+     - 168.7
      - 1,200
-   * - Toeplitz hash and key
-     - 7,500
+   * - Toeplitz hash
+     - 7,241
+     - 0
+     - 921.2
+     - 7,500 with the key
    * - Pending-table access, forwarding and compare
+     - 2,136
+     - 0
+     - 216.2
      - 5,000
-   * - Ring select and staging
-     - 2,000
-   * - Decision, decision queue, insert queue and credits
-     - 2,000
-   * - Walker and drain bits
-     - 5,500
-   * - AXI slave, registers and counters
-     - 4,500
-   * - Control, resets and clock gates
-     - 1,300
+   * - Liveness register
+     - 8,652
+     - 386
+     - 1,003.7
+     -
+   * - Decision stage (S4 and S5)
+     - 1,714
+     - 319
+     - 218.0
+     -
+   * - Ring select
+     - 654
+     - 0
+     - 75.2
+     - 2,000 with staging
+   * - Decision queue
+     - 1,158
+     - 275
+     - 171.6
+     - 2,000 with the insert queue
+   * - Insert queue and credits
+     - 4,360
+     - 1,048
+     - 656.9
+     -
+   * - Drain bits
+     - 4,461
+     - 1,037
+     - 582.5
+     - 5,500 with the walker
+   * - Walker
+     - 319
+     - 47
+     - 39.3
+     -
+   * - Age count
+     - 141
+     - 23
+     - 18.6
+     -
+   * - Pipeline control and memory clear
+     - 1,686
+     - 187
+     - 191.1
+     - 1,300 with resets
+   * - Reset synchronizers
+     - 6
+     - 4
+     - 1.3
+     -
+   * - Registers, key, staging and counters
+     - 6,581
+     - 845
+     - 759.3
+     - 4,500 with the slave
+   * - AXI4-Lite slave
+     - 537
+     - 163
+     - 80.0
+     -
 
-That is about 29,000 cells. Timing-driven mapping, scan insertion, the clock
-tree and repair bring it near 46,000 placed cells, and the first synthesis will
-replace these counts. The way count of the pending table (``PENDING_WAYS``)
-moves the size most. Four ways are planned, and three or four are accepted
-after trial synthesis. The figures below assume four.
+The plan estimated 29,000 cells. The difference is mostly the liveness register
+and the two queues, which the plan did not count, while the walker shares the
+liveness register and needs almost nothing of its own. The way count of the
+pending table (``PENDING_WAYS``) stays at 4.
+
+Placement adds the scan flops' muxes, taps, buffers and repair. The first trial
+placement grew the cell area from 4,710.7 um2 at synthesis to 5,338.8 um2
+placed (43,937 cells), a factor of 1.13. The newest placement, of the current
+RTL, has 45,052 cells and 5,457.4 um2, a factor of 1.12.
 
 Die size
 ~~~~~~~~
 
-Utilization here is the standard cells' area over the core area outside the
-macros. It is the only reading under which 46,000 cells at 51% and 50,000 cells
-at 55% share one outline. The die is a rectangle 1.4 times as tall as it is
-wide.
+Utilization here is the placed standard cells' area over the core area outside
+the macros and their 2 um halos. It is the only reading under which the base
+at 51% and the final revision at 55% share one outline. The floorplan script
+sizes the die from the synthesized cell area, times the growth factor of 1.13
+from the trial placement, so that the placed cells, not the netlist, land at
+51%. The die is a rectangle 1.4 times as tall as it is wide, with a core margin
+of 2.16 um. The figures below are those of the newest floorplan run, which
+placed the current RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Cell area, 46,000 placed cells (estimate)
-     - about 7,500 um2
-   * - Core area outside the macros, 7,500 / 0.51
-     - 14,706 um2
-   * - Macro area, 10 x 16.72 x 84 + 8.36 x 42
-     - 14,045 + 351 = 14,396 um2
+   * - Synthesized cell area (39,990 cells)
+     - 4,867.2 um2
+   * - Core area for cells, 4,867.2 x 1.13 / 0.51
+     - 10,784.2 um2
+   * - Macro area, 10 x 16.72 x 84 + 8.36 x 42 (LEF outlines)
+     - 14,395.9 um2
+   * - Macros with their 2 um halos, clipped at the core edge
+     - 17,032.4 um2
    * - Core area
-     - 29,102 um2
-   * - Width, square root of 29,102 / 1.4
-     - 144.2 um
-   * - Height, 1.4 x width
-     - 201.9 um
-   * - Macros' share of the core
-     - 49.5%
-   * - Final revision, 50,000 cells at the same mean cell size (about 8,150 um2)
-     - 55.4%
+     - 27,816.6 um2
+   * - Die width, solving (W - 4.32) x (1.4 W - 4.32) = 27,816.6
+     - 144.662 um
+   * - Die, width rounded up to the 0.27 um step
+     - 144.720 x 202.608 um
+   * - Core
+     - (2.16, 2.16) to (142.56, 200.34)
+   * - Utilization of the outline by the netlist x 1.13
+     - 50.96%
+   * - Placed utilization (45,052 cells, 5,457.4 um2)
+     - 50.58%
 
-The cell area is an estimate from the unit counts above and will be replaced
-by the first synthesis, which fixes the outline at RTL freeze. The floorplan
-rounds the core to the row and site grid and adds its edge margin around it.
+``make check-floorplan`` reads the placed database back and passes. It
+measures 50.98% for the netlist times the growth factor, with the target at
+51%, and holds the placed cells to within two points of it.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -663,17 +924,18 @@ The macros' pins are all on one long edge. Each way's two banks stand as a
 facing pair, bank 0 mirrored (MY) and bank 1 unmirrored (R0), so that both
 pin edges open onto an 11 um channel. The channel holds that way's bank
 select, forwarding select and compare, and the hold delay of the macro inputs.
+A gap of 0.2 um stays between macros that would otherwise abut.
 
 * The pending table is two tiers of two facing pairs in the north-east:
-  4 x 16.72 + 2 x 11 = 88.9 um wide and 2 x 84 = 168 um tall. Each channel
-  runs through both tiers.
+  4 x 16.72 + 2 x 11 + 0.2 = 89.08 um wide and 2 x 84 + 0.2 = 168.2 um tall.
+  Each channel runs through both tiers.
 * The ring is one facing pair with the 256x32 macro above one of them, in the
-  south-west: 2 x 16.72 + 11 = 44.4 um wide and 84 + 42 = 126 um tall.
+  south-west: 2 x 16.72 + 11 = 44.44 um wide and 84 + 0.2 + 42 = 126.2 um tall.
 
-Across the die, 88.9 + 44.4 = 133.3 um of the 144.2 um are macros, and the two
-blocks overlap over at least 168 + 126 - 201.9 = 92 um of height. Over that
-band only about 11 um of width is left between them. The floorplan script
-checks that the macros fit the die that the trial placement gives.
+The core is 140.40 um wide, so 6.88 um are left between the two blocks, more
+than the one halo that they need. They overlap over 96.2 um of the core's
+198.18 um height. The floorplan script stops when the blocks do not fit the die
+that it derives.
 
 Placement of the logic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -684,44 +946,7 @@ decision logic sit between the ring and the pending table, the decision queue
 at the east pins below the pending table, and the AXI slave and registers along
 the south edge. The walker, drain bits and insert queue sit at the north edge,
 west of the pending table. Soft blockages keep the placer out of the channel
-mouths.
-
-The open areas of the core and the logic planned for them are below, at 51%
-and scaled from the unit estimates in Size (estimates).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Open area
-     - Size (um2)
-     - Planned logic
-     - Needed at 51% (um2)
-   * - North-west corner, above the ring column and west of the pending table
-     - 4,200
-     - input stage, hash, walker, drain bits, insert queue
-     - about 7,700
-   * - Gap between the ring column and the pending table
-     - 1,000
-     - pipeline control, decision
-     - about 900
-   * - South strip, below the pending table
-     - 3,380
-     - AXI slave, registers, counters, decision queue
-     - about 2,600
-   * - Channels of the pending table
-     - 3,700
-     - bank select, forwarding, compare, hold delay
-     - about 2,500
-   * - Channel and corner of the ring column
-     - 2,430
-     - ring select, staging
-     - about 1,000
-
-The north-west corner is the crowded one. It holds little more than half of
-what the data flow puts there. The walker's per-way checks are expected to
-move into the pending-table channels beside the ways they read, and part of the drain bits
-and the insert queue into the ring column's spare area. The trial placement
-decides this, and the floorplan run records the result.
+mouths. The floorplan check finds no cell in a halo.
 
 Pins
 ~~~~
@@ -736,11 +961,11 @@ counts.
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. M7 runs north to south at a 64 nm pitch, and every third
-M7 track stays empty for the chip's buses crossing the block, about 750 tracks
-over the width. The power grid has followpin rails, straps on the middle
-layers that reach the macros' M4 supply pins, and straps on M8 and M9. The
-block's power pins are on M9. Vias from M8 down to M6 land only on the M7
+Signals use M1 to M7. M7 runs north to south, and every third M7 track stays
+empty for the chip's buses crossing the block (754 tracks over the width of
+the newest floorplan). The power grid has followpin rails, straps on the
+middle layers that reach the macros' M4 supply pins, and straps on M8 and M9.
+The block's power pins are on M9. Vias from M8 down to M6 land only on the M7
 tracks that the block may use.
 
 The static IR drop is held to 3% per rail (about 19 mV at 0.63 V). For the
@@ -751,10 +976,23 @@ Vt use
 ~~~~~~
 
 LVT is the main flavour. SLVT is used only where timing needs it and is held
-to at most 25% of cells, for the NIC's leakage budget. The paths that are
-expected to need it are the S3 compare, the S2 address fanout and the ready
-gate of the decision port. A project script counts the mix on the placed
-design.
+to at most 25% of cells, for the NIC's leakage budget. The newest placement
+uses SLVT for 1,250 cells (2.8%). A project script counts the mix on the placed design.
+
+Verification notes
+------------------
+
+Three mutants survive the sign-off mutant check, and none of them changes
+anything at the ports in any bench run.
+
+* A request bit of the AXI slave changed in the slave's reset branch. The bit
+  is written again with every new request, before the request toggle tells the
+  core that the request is there.
+* The walker's idle condition during the memory clear. Every bank is busy
+  during the clear, so the walker can neither read nor write.
+* The walker's start set after a core reset. Tuamotu-CT interface does not fix
+  the start set, so a walker that starts at another set gives the same results
+  at the ports.
 
 Final revision
 --------------
@@ -765,8 +1003,9 @@ base. Its group check joins the point eligibility in S3, beside the position
 compares. It reads the group of the point's backend (bits 9 to 5), selects
 that group's over-limit flag (a 32-to-1 select), and takes it out of
 eligibility. The pick of the first eligible point stays in S4, as in the base.
-The select runs beside the 24-bit position compares, after the macro's 218 ps,
-and the placed timing run of the final revision checks it.
+The select runs after the macro's clock-to-output, like the drain-group select
+that is already the tightest path of the base in S3, so the placed timing run
+of the final revision must show that it fits.
 
 The group counters are 12 bits wide, not 10. The pending table holds 4 x 512 =
 2,048 entries and all of them can belong to one group. A 10-bit counter would
@@ -776,4 +1015,6 @@ extra bit is set, whatever the limit. The rest of the counting rule is given
 in Tuamotu-CT final revision, section Group counters.
 
 The final revision keeps the outline, the pin positions and the power grid of
-the base, at about 55% utilization, and everything inside may be redone.
+the base, and everything inside may be redone. The outline leaves 10,789 um2
+for cells, so 55% is about 5,930 um2, or about 49,000 placed cells at the
+base's mean placed cell size (0.121 um2).
