@@ -131,6 +131,7 @@ module tuamotu_ct_tb;
   longint decided_total = 0;
   longint last_decision_cycle = 0;
   bit [127:0] observed_inserts[$];
+  bit [127:0] last_insert = '0;
   longint inserts_seen = 0;
 
   // traffic generation
@@ -267,6 +268,25 @@ module tuamotu_ct_tb;
       end
     end
   endtask
+
+  // A decision that the case knows exactly, with evicted clear.
+  function automatic void expect_decision(bit [15:0] tag, bit [2:0] result, bit [9:0] backend, bit [1:0] way,
+                                          string what);
+    bit [31:0] wanted = make_decision(tag, backend, result, 1'b0, way);
+    if (!decided_as.exists(tag)) begin
+      fail($sformatf("%s: tag %04h was never decided", what, tag));
+    end else if (decided_as[tag] != wanted) begin
+      fail($sformatf("%s: %s, expected %s", what, decision_text(decided_as[tag]), decision_text(wanted)));
+    end
+  endfunction
+
+  function automatic void expect_gap(bit [15:0] earlier, bit [15:0] later, longint lowest, longint highest,
+                                     string what);
+    longint gap = accepted_at[later] - accepted_at[earlier];
+    if (gap < lowest || gap > highest) begin
+      fail($sformatf("%s: accepted %0d cycles apart, the case needs %0d to %0d", what, gap, lowest, highest));
+    end
+  endfunction
 
   function automatic void add_open_flow(bit [103:0] tuple);
     foreach (open_flows[i]) if (open_flows[i] == tuple) return;
@@ -662,6 +682,7 @@ module tuamotu_ct_tb;
       receiver_backlog++;
       inserts_seen++;
       observed_inserts.push_back(ins_data);
+      last_insert = ins_data;
     end
     if (credit_pending && !clearing && block_credits < 15) block_credits++;
     credit_pending = ins_credit && !clearing && cycle > clear_end_cycle + 1;
@@ -1222,6 +1243,157 @@ module tuamotu_ct_tb;
     if (!reached_same) fail("no SYN-ACK was accepted at the edge of its retransmit");
   endtask
 
+  // Three lookups of one set on consecutive frames, with ret idle until the third and dec_ready
+  // high: SYN T1, SYN T2, then T1 again. The kinds are
+  //   0  the set is empty and the third is a SYN
+  //   1  the third is T1's SYN-ACK, two cycles behind T2
+  //   2  the third is T1's SYN-ACK, accepted at T2's edge
+  //   3  way 0 holds an expired entry, which must be counted once in TIMEOUTS
+  //   4  a drain event for a backend that the set does not hold starts a sweep drain_offset
+  //      cycles from T1's acceptance, so the frames stretch to three cycles around the lookups
+  // T1 maps to point 0 and T2 to point 1 of the arc, so every decision is known exactly.
+  task automatic three_lookups(int kind, bit [7:0] arc, bit [8:0] set_index, bit [9:0] first_backend,
+                               bit [9:0] second_backend, bit [9:0] drained, longint drain_offset,
+                               output bit drain_between);
+    bit [31:0] care = 32'hFFF0_01FF;
+    bit [103:0] first = tuple_for({arc, 4'h1, 11'h0, set_index}, care);
+    bit [103:0] second = tuple_for({arc, 4'h8, 11'h0, set_index}, care);
+    bit [103:0] stale;
+    bit [15:0] first_tag;
+    bit [15:0] second_tag;
+    bit [15:0] third_tag;
+    bit [15:0] tag;
+    bit [31:0] timeouts_before;
+    bit [31:0] timeouts_after;
+    longint inserts_before;
+    longint start;
+    longint event_cycle;
+    string what = $sformatf("set %0d kind %0d", set_index, kind);
+
+    drain_between = 1'b0;
+
+    // expired entry in way 0
+    if (kind == 3) begin
+      stale = tuple_for({arc, 4'h1, 11'h0, set_index}, care);
+      send_miss(stale, SYN_POINT);
+      tag = next_tag;
+      wait_idle();
+      expect_decision(tag, SYN_POINT, first_backend, 2'd0, {what, ", entry to expire"});
+      wait_cycles(600);
+      read_register(counter_address(CNT_TIMEOUTS), timeouts_before);
+    end
+
+    // the three lookups
+    inserts_before = inserts_seen;
+    start = cycle + 12;
+    send_miss(first, SYN_POINT, start);
+    first_tag = next_tag;
+    send_miss(second, SYN_POINT, start);
+    second_tag = next_tag;
+    if (kind == 1 || kind == 2) begin
+      send_return(first, ACK_MATCH, (kind == 1) ? start + 4 : start + 2);
+    end else begin
+      send_miss(first, SYN_HIT, start);
+    end
+    third_tag = next_tag;
+    if (kind == 4) send_drain(drained, start + drain_offset);
+    wait_idle();
+
+    // the sweep runs out before the next kind starts
+    if (kind == 4) begin
+      event_cycle = drain_event_cycles[drain_event_cycles.size() - 1];
+      if (event_cycle != start + drain_offset) fail($sformatf("%s: drain event not accepted at its edge", what));
+      drain_between = event_cycle > accepted_at[first_tag] && event_cycle < accepted_at[third_tag];
+      wait_sweep_end(event_cycle);
+      wait_idle();
+      $display("drain event %0d cycles after T1, T2 and T1 again accepted %0d and %0d cycles after T1",
+               event_cycle - accepted_at[first_tag], accepted_at[second_tag] - accepted_at[first_tag],
+               accepted_at[third_tag] - accepted_at[first_tag]);
+    end
+
+    expect_gap(first_tag, second_tag, 2, (kind == 4) ? 3 : 2, {what, ", T1 and T2"});
+    if (kind == 1) expect_gap(second_tag, third_tag, 2, 2, {what, ", T2 and the SYN-ACK"});
+    else if (kind == 2) expect_gap(second_tag, third_tag, 0, 0, {what, ", T2 and the SYN-ACK"});
+    else expect_gap(second_tag, third_tag, 2, (kind == 4) ? 3 : 2, {what, ", T2 and the retransmit"});
+    expect_decision(first_tag, SYN_POINT, first_backend, 2'd0, {what, ", T1"});
+    expect_decision(second_tag, SYN_POINT, second_backend, 2'd1, {what, ", T2"});
+    if (kind == 1 || kind == 2) begin
+      expect_decision(third_tag, ACK_MATCH, first_backend, 2'd0, {what, ", SYN-ACK of T1"});
+      if (inserts_seen - inserts_before != 1) begin
+        fail($sformatf("%s: %0d inserts for one ACK_MATCH", what, inserts_seen - inserts_before));
+      end else if (last_insert[127:24] != first || last_insert[23:14] != first_backend) begin
+        fail($sformatf("%s: insert %032h, expected T1 with backend %0d", what, last_insert, first_backend));
+      end
+    end else begin
+      expect_decision(third_tag, SYN_HIT, first_backend, 2'd0, {what, ", T1 again"});
+    end
+    if (kind == 3) begin
+      read_register(counter_address(CNT_TIMEOUTS), timeouts_after);
+      if (timeouts_after != timeouts_before + 1) begin
+        fail($sformatf("%s: TIMEOUTS rose from %0d to %0d for one expired entry", what, timeouts_before,
+                       timeouts_after));
+      end
+      send_return(stale, ACK_MISS);
+      tag = next_tag;
+      wait_idle();
+      expect_decision(tag, ACK_MISS, 10'd0, 2'd0, {what, ", SYN-ACK of the expired flow"});
+    end
+
+    // retire both flows, so the set is empty again
+    send_return(first, (kind == 1 || kind == 2) ? ACK_MISS : ACK_MATCH);
+    tag = next_tag;
+    wait_idle();
+    if (kind == 1 || kind == 2) expect_decision(tag, ACK_MISS, 10'd0, 2'd0, {what, ", second SYN-ACK of T1"});
+    else expect_decision(tag, ACK_MATCH, first_backend, 2'd0, {what, ", SYN-ACK of T1"});
+    send_return(second, ACK_MATCH);
+    tag = next_tag;
+    wait_idle();
+    expect_decision(tag, ACK_MATCH, second_backend, 2'd1, {what, ", SYN-ACK of T2"});
+    if (inserts_seen - inserts_before != 2) fail($sformatf("%s: %0d inserts for two flows", what, inserts_seen - inserts_before));
+  endtask
+
+  task automatic three_lookup_cases();
+    bit [7:0] arc = 8'($urandom());
+    bit [8:0] set_index = 9'($urandom());
+    bit [9:0] first_backend = 10'($urandom_range(1, 511));
+    bit [9:0] second_backend = first_backend + 10'd512;
+    bit [9:0] fallback = first_backend ^ 10'h0F0;
+    bit [9:0] drained;
+    bit [23:0] positions[8];
+    bit [9:0] backends[8];
+    bit between;
+    bit reached = 1'b0;
+    start_block();
+    program_key(random_key());
+    write_register(REG_CONTROL, 32'h0);
+    do drained = 10'($urandom_range(1, 1023)); while (drained == first_backend || drained == second_backend ||
+                                                     drained == fallback);
+    for (int i = 0; i < 8; i++) begin
+      positions[i] = 24'hFF_FFFF;
+      backends[i] = fallback;
+    end
+    positions[0] = {arc, 16'h4000};
+    backends[0] = first_backend;
+    positions[1] = {arc, 16'hC000};
+    backends[1] = second_backend;
+    commit_arc(arc, arc_word(positions, backends, fallback, 6'($urandom())));
+
+    for (int kind = 0; kind < 3; kind++) begin
+      three_lookups(kind, arc, set_index + 9'(kind), first_backend, second_backend, drained, 0, between);
+    end
+    for (int offset = -8; offset <= 6; offset++) begin
+      three_lookups(4, arc, set_index + 9'(11 + offset), first_backend, second_backend, drained, offset, between);
+      reached |= between;
+    end
+    if (!reached) fail("no drain event was accepted between the first and the third lookup");
+    write_register(REG_AGE_TICK, 32'd63);
+    write_register(REG_TIMEOUT, 32'd4);
+    three_lookups(3, arc, set_index + 9'd24, first_backend, second_backend, drained, 0, between);
+    write_register(REG_AGE_TICK, 32'h3FF);
+    write_register(REG_TIMEOUT, 32'd60);
+    check_counters_at_rest(1'b1);
+  endtask
+
   // Descriptors for one set back to back, in directed pairs and then in a random storm.
   task automatic test_backtoback();
     bit [103:0] flows[$];
@@ -1278,6 +1450,7 @@ module tuamotu_ct_tb;
     check_counters_at_rest(1'b1);
     order_after_arc_move();
     check_counters_at_rest(1'b1);
+    three_lookup_cases();
   endtask
 
   // Arc commits while lookups of that arc are in flight, single and back to back.
@@ -1613,6 +1786,238 @@ module tuamotu_ct_tb;
     check_counters_at_rest(1'b1);
   endtask
 
+  // An arc whose only used point, at the middle of the arc, names the given backend.
+  function automatic bit [287:0] single_point_arc(bit [7:0] arc, bit [9:0] backend, bit [9:0] fallback,
+                                                  bit [5:0] generation);
+    bit [23:0] positions[8];
+    bit [9:0] backends[8];
+    for (int i = 0; i < 8; i++) begin
+      positions[i] = 24'hFF_FFFF;
+      backends[i] = fallback;
+    end
+    positions[0] = {arc, 16'h8000};
+    backends[0] = backend;
+    return arc_word(positions, backends, fallback, generation);
+  endfunction
+
+  // Polls STATUS back to back until SWEEP reads 0, and hands the end of the sweep to the model.
+  // The bit fell after the acceptance of the last read that showed it set and no later than the
+  // acceptance of the first read that showed it clear.
+  task automatic poll_sweep_fall(output longint last_high, output longint first_low);
+    bit [31:0] status;
+    longint started = cycle;
+    last_high = -1;
+    first_low = cycle;
+    do begin
+      read_status(status);
+      if (status[0]) last_high = read_accepted_cycle;
+      else first_low = read_accepted_cycle;
+      if (cycle - started > 40000) begin
+        fail("sweep did not end");
+        return;
+      end
+    end while (status[0]);
+    if (last_high < 0) fail("STATUS.SWEEP already clear at the first poll");
+    model.sweep_ended();
+  endtask
+
+  // With WALK at 0, entry E of flow T1 names backend X in set 0, which the case takes to be the
+  // walker's first set after a core reset. The arc then moves T1 away from X, and a SYN T2 of
+  // the same set and arc is offered offset cycles before X's drain event. After the sweep, T1
+  // must get a new entry with the arc's new backend, and its SYN-ACK must insert that backend,
+  // whichever of T2's lookup and the walker removed E.
+  task automatic drain_beside_second_syn(bit [135:0] key, longint offset, int delay, output longint reached);
+    bit [7:0] arc = 8'($urandom());
+    bit [9:0] drained = 10'($urandom_range(1, 1023));
+    bit [9:0] moved = drained ^ 10'h2A5;
+    bit [9:0] fallback = drained ^ 10'h15A;
+    bit [31:0] care = 32'hFFF0_01FF;
+    bit [103:0] first;
+    bit [103:0] second;
+    bit [287:0] word = single_point_arc(arc, drained, fallback, 6'd1);
+    bit [15:0] tag;
+    bit [15:0] second_tag;
+    bit [1:0] second_way;
+    longint second_edge;
+    longint event_cycle;
+    start_block();
+    program_key(key);
+    write_register(REG_CONTROL, 32'h0);
+    first = tuple_for({arc, 4'h1, 11'h0, 9'h000}, care);
+    second = tuple_for({arc, 4'h2, 11'h0, 9'h000}, care);
+    commit_arc(arc, word);
+    send_miss(first, SYN_POINT);
+    tag = next_tag;
+    wait_idle();
+    expect_decision(tag, SYN_POINT, drained, 2'd0, "T1 before the drain");
+    commit_arc(arc, without_backends(word, '{drained}, moved));
+
+    // T2 and the drain event
+    second_edge = cycle + 12 + delay;
+    send_miss(second, SYN_POINT, second_edge);
+    second_tag = next_tag;
+    send_drain(drained, second_edge + offset);
+    wait_idle();
+    event_cycle = drain_event_cycles[drain_event_cycles.size() - 1];
+    if (event_cycle != second_edge + offset) fail("drain event not accepted at its edge");
+    reached = event_cycle - accepted_at[second_tag];
+    second_way = decided_as[second_tag][1:0];
+    expect_decision(second_tag, SYN_POINT, moved, second_way, "T2 beside the drain event");
+    wait_sweep_end(event_cycle);
+    wait_idle();
+
+    // T1 again, then both SYN-ACKs
+    send_miss(first, SYN_POINT);
+    tag = next_tag;
+    wait_idle();
+    expect_decision(tag, SYN_POINT, moved, (second_way == 2'd0) ? 2'd1 : 2'd0, "T1 after the sweep");
+    send_return(first, ACK_MATCH);
+    tag = next_tag;
+    wait_idle();
+    expect_decision(tag, ACK_MATCH, moved, (second_way == 2'd0) ? 2'd1 : 2'd0, "SYN-ACK of T1 after the sweep");
+    if (last_insert[127:24] != first || last_insert[23:14] != moved) begin
+      fail($sformatf("insert %032h, expected T1 with backend %0d", last_insert, moved));
+    end
+    send_return(second, ACK_MATCH);
+    wait_idle();
+    expect_register(counter_address(CNT_DRAIN_REMOVALS), 32'd1, "E removed once");
+    expect_register(counter_address(CNT_TIMEOUTS), 32'd0, "no timeouts");
+    $display("drain event %0d cycles after T2: T2 took way %0d", reached, second_way);
+  endtask
+
+  // During a sweep the miss port takes a descriptor only on some edges of each three-cycle frame,
+  // so T2 can slip behind its offered edge. Such a trial is repeated a cycle later, at most twice.
+  task automatic drain_at_every_offset_from_second_syn();
+    bit [135:0] key = random_key();
+    bit reached[longint];
+    string missed = "";
+    for (longint offset = -6; offset <= 6; offset++) begin
+      for (int delay = 0; delay < 3 && !reached.exists(offset); delay++) begin
+        longint achieved;
+        drain_beside_second_syn(key, offset, delay, achieved);
+        reached[achieved] = 1'b1;
+      end
+    end
+    for (longint offset = -6; offset <= 6; offset++) begin
+      if (reached.exists(offset)) continue;
+      if (offset >= -1) fail($sformatf("no drain event was accepted %0d cycles after T2", offset));
+      missed = {missed, $sformatf(" %0d", offset)};
+    end
+    if (missed != "") $display("T2 was never accepted at these offsets from the drain event:%s", missed);
+    check_counters_at_rest(1'b1);
+  endtask
+
+  // The walker's order of sets, and the set it visits first after a core reset, are not visible
+  // at the ports, so no case can place an entry in the set that a sweep visits last. Entries
+  // naming X sit instead in set 511 (flow T1) and set 1 (flow U1), the last sets of an ascending
+  // and of a descending turn from set 0, and T1 is offered again around the fall of
+  // STATUS.SWEEP, with U1 one frame behind. The stimulus follows the core reset at fixed cycles,
+  // so trials without the last SYNs, polling STATUS at staggered phases, show where the bit falls.
+  localparam longint SETUP_CYCLES = 600;
+
+  task automatic sweep_end_syn_trial(bit [135:0] key, bit calibrate, longint offset, int poll_delay,
+                                     output longint last_high, output longint first_low,
+                                     output longint accepted_offset);
+    bit [7:0] arc = key[135:128];
+    bit [9:0] drained = 10'(key[9:0] | 10'h1);
+    bit [9:0] moved = drained ^ 10'h2A5;
+    bit [9:0] fallback = drained ^ 10'h15A;
+    bit [31:0] care = 32'hFFF0_01FF;
+    bit [103:0] flows[2];
+    bit [15:0] tags[2];
+    bit [287:0] word = single_point_arc(arc, drained, fallback, 6'd1);
+    longint base;
+    longint event_edge;
+    start_block();
+    base = cycle;
+    program_key(key);
+    write_register(REG_CONTROL, 32'h0);
+    flows[0] = tuple_for({arc, 4'h1, 11'h0, 9'd511}, care);
+    flows[1] = tuple_for({arc, 4'h1, 11'h0, 9'd1}, care);
+    commit_arc(arc, word);
+    foreach (flows[i]) begin
+      send_miss(flows[i], SYN_POINT, base + 250);
+      tags[i] = next_tag;
+    end
+    wait_idle();
+    foreach (flows[i]) expect_decision(tags[i], SYN_POINT, drained, 2'd0, "SYN before the drain");
+    commit_arc(arc, without_backends(word, '{drained}, moved));
+    event_edge = base + SETUP_CYCLES;
+    if (cycle + 4 > event_edge) fail("set-up of the sweep-end trial overran");
+
+    // the drain event, the SYNs at the offset, and the fall of STATUS.SWEEP
+    send_drain(drained, event_edge);
+    if (!calibrate) begin
+      foreach (flows[i]) begin
+        send_miss(flows[i], SYN_POINT, event_edge + offset);
+        tags[i] = next_tag;
+      end
+    end
+    while (drain_event_cycles.size() == 0 || drain_event_cycles[drain_event_cycles.size() - 1] < event_edge) begin
+      @(negedge clk);
+    end
+    if (drain_event_cycles[drain_event_cycles.size() - 1] != event_edge) fail("drain event not accepted at its edge");
+    wait_cycles(400 + poll_delay);
+    poll_sweep_fall(last_high, first_low);
+    last_high -= event_edge;
+    first_low -= event_edge;
+    wait_idle();
+
+    // Both flows must take the arc's new backend in way 0, and their SYN-ACKs insert it.
+    if (calibrate) begin
+      foreach (flows[i]) begin
+        send_miss(flows[i], SYN_POINT);
+        tags[i] = next_tag;
+      end
+      wait_idle();
+    end
+    accepted_offset = accepted_at[tags[0]] - event_edge;
+    foreach (flows[i]) begin
+      expect_decision(tags[i], SYN_POINT, moved, 2'd0, $sformatf("SYN of set %0d %0d cycles after the drain event",
+                                                              (i == 0) ? 511 : 1, accepted_at[tags[i]] - event_edge));
+    end
+    foreach (flows[i]) begin
+      send_return(flows[i], ACK_MATCH);
+      tags[i] = next_tag;
+    end
+    wait_idle();
+    foreach (flows[i]) expect_decision(tags[i], ACK_MATCH, moved, 2'd0, "SYN-ACK after the sweep");
+    expect_register(counter_address(CNT_DRAIN_REMOVALS), 32'd2, "both entries naming X removed once");
+  endtask
+
+  // The miss port takes a descriptor only on frame edges, so an offer between two edges is taken
+  // at the next one. After each trial the next offer is therefore the cycle after the edge that
+  // took T1, and every edge in the range gets exactly one trial.
+  task automatic syn_across_sweep_end();
+    bit [135:0] key = random_key();
+    longint fall_after = -NEVER;
+    longint fall_by = NEVER;
+    longint ignored;
+    longint offset;
+    int trials = 0;
+    string edges = "";
+    for (int phase = 0; phase < 14; phase += 2) begin
+      longint last_high;
+      longint first_low;
+      sweep_end_syn_trial(key, 1'b1, 0, phase, last_high, first_low, ignored);
+      if (last_high > fall_after) fall_after = last_high;
+      if (first_low < fall_by) fall_by = first_low;
+    end
+    $display("STATUS.SWEEP reads clear from %0d to %0d cycles after the drain event", fall_after + 1, fall_by);
+    offset = fall_after + 1 - 20;
+    while (offset <= fall_by + 20 && !failed) begin
+      longint last_high;
+      longint first_low;
+      longint accepted_offset;
+      sweep_end_syn_trial(key, 1'b0, offset, 0, last_high, first_low, accepted_offset);
+      edges = {edges, $sformatf(" %0d", accepted_offset - fall_by)};
+      trials++;
+      offset = (accepted_offset >= offset) ? accepted_offset + 1 : offset + 1;
+    end
+    $display("T1 taken at %0d edges, at these cycles from the first read that shows STATUS.SWEEP clear:%s", trials, edges);
+    check_counters_at_rest(1'b1);
+  endtask
+
   // The walker against lookups of the same set during sweeps, a SYN flood during a sweep,
   // and ageing with and without the ageing walk.
   task automatic test_walker();
@@ -1721,6 +2126,8 @@ module tuamotu_ct_tb;
     walker_spares_young_entries();
     drain_beside_retransmit();
     retransmit_at_sweep_end();
+    drain_at_every_offset_from_second_syn();
+    syn_across_sweep_end();
   endtask
 
   // A core reset in the middle of retransmits over a well-filled table, with stamps of 1 to about
