@@ -284,8 +284,8 @@ was worked through in the same way, with the case that fails without it.
      - ``+test=registers`` (defaults), ``+test=walker`` (ageing with the walk
        on)
 
-Open
-----
+Found after the first placement
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +296,26 @@ Open
      - Severity
      - Fix or reason
      - Covered by
-   * - O1
+   * - F1
      - During a sweep, a drain event is accepted at the edge that starts the
        S4 of a lookup that writes its set, in a walker slot. The lookup does
        not see the bit. Two cycles later it is in the second cycle of S5, and a
        walker visit of its set is dropped and counted. An entry of the drained
        backend in another way of that set survives the sweep.
      - high
-     - Not fixed. The drop in that write slot must not count, for example by
-       starting the count one cycle later.
-     - directed simulation outside the bench; bench case (planned)
+     - Fixed. The walker no longer leaves a set to an S5 write whose S4 came
+       before the latest sweep restart; it waits one cycle and checks the set
+       itself.
+     - directed simulation outside the bench: 47 of 5,760 trials failed
+       before the fix and none after. No bench run reaches this window, so a
+       bench case is still open.
+   * - F2
+     - An arc retry in the write slot just before the frame that the walker
+       takes blocks the walker for that frame. Its frame count has already
+       restarted, so that visit can wait up to 65 more frames, past the
+       67-frame bound that the ageing rule assumes.
+     - low
+     - Open. It needs repeated commits to the arcs in use at the exact frame,
+       and lookups clean the sets they touch. Keeping the request up until the
+       visit is done would take a second frame.
+     - found by reading the RTL; no run

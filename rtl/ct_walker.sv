@@ -17,7 +17,8 @@ module ct_walker #(
   input  logic                         lookup_read,
   input  logic                         s1_busy,
   input  logic [8:0]                   s1_set,
-  input  logic                         decide_busy,
+  input  logic                         decide_valid,
+  input  logic                         decide_write,
   input  logic [8:0]                   decide_set,
   input  logic                         read_allowed,
   // set read and its liveness
@@ -56,6 +57,8 @@ module ct_walker #(
   logic [6:0]              idle_frames;
   logic                    want;
   logic                    conflict;
+  logic                    clean_conflict;
+  logic                    decide_stale;
   logic                    bank_free;
   logic                    cancel;
   logic                    visit_done;
@@ -65,11 +68,24 @@ module ct_walker #(
   logic [2:0]              drain_count;
 
   assign want = !clearing && (cfg_walk || sweep_active);
-  assign conflict = (s1_busy && s1_set == walk_set) || (decide_busy && decide_set == walk_set);
+  assign conflict = (s1_busy && s1_set == walk_set) || ((decide_valid || decide_write) && decide_set == walk_set);
+  assign clean_conflict = (s1_busy && s1_set == walk_set) || ((decide_valid || (decide_write && !decide_stale)) && decide_set == walk_set);
   assign bank_free = !bank_busy[walk_set[8]];
 
+  // A lookup whose S4 came before the latest restart may have missed that event's drain bit, yet
+  // a drop in the second S5 cycle of a three-cycle frame would count. The visit waits for that
+  // write instead and checks the set itself.
+  always_ff @(posedge clk) begin
+    if (rst || decide_valid) begin
+      decide_stale <= 1'b0;
+    end
+    else if (restart) begin
+      decide_stale <= 1'b1;
+    end
+  end
+
   // visit steps
-  assign cancel = state == WALK_READ && want && conflict;
+  assign cancel = state == WALK_READ && want && clean_conflict;
   assign walk_read = state == WALK_READ && want && !conflict && bank_free && read_allowed;
   assign walk_data = state == WALK_DATA;
   assign remove = held_valid & (expired | drained);
