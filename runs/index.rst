@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow, in order. Slacks are in ps at SS (setup) and
-FF (hold) with ideal clocks before the clock tree, 5% derate and the
-specification's uncertainty. Area is placed standard-cell area. A dash means
+FF (hold), with ideal clocks before the clock tree and propagated clocks after
+it, 5% derate and the specification's uncertainty. TNS is in ps. Area is placed standard-cell area. A dash means
 the stage was not reached.
 
 .. list-table::
@@ -19,7 +19,7 @@ the stage was not reached.
      - DRC
      - Cells
      - Area (um2)
-   * - :doc:`placement_1`
+   * - placement_1
      - working tree between commits ``f64fa3e`` and ``5433df7``
      - detailed placement
      - -92.1
@@ -29,7 +29,7 @@ the stage was not reached.
      - \-
      - 43,937
      - 5,338.8
-   * - :doc:`placement_2`
+   * - placement_2
      - commit ``912df91``
      - detailed placement
      - +6.1
@@ -39,3 +39,13 @@ the stage was not reached.
      - \-
      - 45,052
      - 5,457.4
+   * - route_1
+     - commit ``912df91``
+     - global route (detailed route not finished)
+     - -27.9
+     - -899
+     - -9.4
+     - 0
+     - \-
+     - 49,319
+     - 5,867.0

@@ -4,7 +4,7 @@ Placement at RTL commit 912df91
 This run took the RTL with the reworked queues and the split drain-bit select
 through detailed placement (``make place check-floorplan``, 4 threads), with
 the die sized from the synthesized area times the growth of 1.13 measured in
-:doc:`placement_1`. Its layout is in ``images/placement_2.png`` (drawn by
+placement_1. Its layout is in ``images/placement_2.png`` (drawn by
 flow/picture.py): the pending table in the north-east, the ring column in the
 south-west, and the logic in the north-west and along the south edge.
 

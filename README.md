@@ -28,14 +28,15 @@ figure has not been measured yet.
 | Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, `912df91` |
 | Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, `912df91` |
 | Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, `912df91` |
-| Setup at SS, core clock 943 ps | 0 ps | +6.1 ps placed, ideal clocks | placement_2, `912df91` |
-| Hold at FF | 0 ps | -9.9 ps placed, before the tree and its repair | placement_2, `912df91` |
+| Setup at SS, core clock 943 ps | 0 ps | +6.1 ps placed with ideal clocks; -27.9 ps after the tree and global route | placement_2 and route_1, `912df91` |
+| Hold at FF | 0 ps | -9.4 ps after global route | route_1, `912df91` |
 | Utilization at RTL freeze | 51% | 50.6% placed | placement_2, `912df91` |
 | Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400) | placement_2, `912df91` |
 | Cells | about 46,000 placed | 45,052 placed, 39,990 synthesized | placement_2, `912df91` |
 | SLVT share | at most 25% | 2.8% | placement_2, `912df91` |
 | Static IR drop | 3% per rail | - | not run |
-| Sign-off (`signoff run`) | SIGNOFF PASS | - | not run on a routed design |
+| Routing overflow | 0 | 0 after global route | route_1, `912df91` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | - | not run: no routed database of the current RTL |
 
 Status
 ------
@@ -46,8 +47,12 @@ mutant checks of `signoff` pass), the four-state check, the scan shift
 simulation on the placed netlist, and the flow through detailed placement on
 the designed floorplan.
 
-Open: the clock tree, routing, GDS and the whole sign-off run; the final
-revision (admission limits). The base revision is not signed off.
+Open: detailed routing, fill, GDS, the ECO stage and the whole sign-off run.
+The clock tree and global routing ran once (route_1) on RTL commit `912df91`
+and miss setup by 27.9 ps on the path from the pending-table macros into the
+drain-group register; the RTL has changed since (walker fix, `bf6c448`). The
+final revision (admission limits) is not started. The base revision is not
+signed off, and the RTL is not frozen.
 
 Mutant survivors: three mutants survive the bench without failing it. An AXI
 request bit in the AXI reset branch and the walker's idle condition during the
