@@ -85,6 +85,70 @@ $(B)/stamps/place: $(B)/stamps/global_place FORCE
 $(B)/place.odb: $(B)/stamps/place $(B)/global_place.odb
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
+# Clock tree, routing, ECO and finish
+export HOLD_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 5
+export ROUTE_ITERATIONS ?= 30
+ROUTE_TIMEOUT ?= 5400
+CLOCK_HELPERS := $(COMMON) flow/scan.tcl flow/stage_report.tcl flow/clock_tree.tcl
+
+.PHONY: cts global_route route eco final final-picture clock-report clock-report-bad
+cts: $(B)/cts.odb
+global_route: $(B)/global_route.odb
+route: $(B)/route.odb
+eco: $(B)/eco.odb
+final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
+
+$(B)/stamps/cts: $(B)/stamps/place FORCE
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN))
+
+$(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(B)/stamps/global_route: $(B)/stamps/cts FORCE
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN))
+
+$(B)/global_route.odb: $(B)/stamps/global_route $(B)/cts.odb
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing stops at ROUTE_ITERATIONS or the time-out, whichever
+# comes first
+$(B)/stamps/route: $(B)/stamps/global_route FORCE
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/route.tcl $(SDC),$(FLOW_THREADS) $(ROUTE_ITERATIONS))
+
+$(B)/route.odb: $(B)/stamps/route $(B)/global_route.odb
+	$(call run,route,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/route.tcl)
+
+$(B)/stamps/eco: $(B)/stamps/route FORCE
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/eco.tcl $(SDC),$(FLOW_THREADS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS))
+
+$(B)/eco.odb: $(B)/stamps/eco $(B)/route.odb
+	$(call run,eco,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/eco.tcl)
+
+$(B)/stamps/finish: $(B)/stamps/eco FORCE
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/finish.tcl $(SDC),$(FLOW_THREADS))
+
+$(B)/final.odb: $(B)/stamps/finish $(B)/eco.odb
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+$(B)/final.v $(B)/final.def $(B)/final.gds: $(B)/final.odb
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+final-picture: $(B)/reports/final_layout.png
+$(B)/reports/final_layout.png: $(B)/final.def flow/picture_final.py
+	PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ klayout -zz -r flow/picture_final.py > $(B)/logs/final_picture.log 2>&1
+
+# Clock report on the final database; the bad case must fail it on a
+# skew limit that no tree meets
+clock-report: $(B)/final.odb
+	$(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/logs/clock_report.log
+
+clock-report-bad: $(B)/final.odb
+	@log=$(B)/logs/clock_report_bad.log; \
+	CLOCK_SKEW_LIMIT=1 CLOCK_REPORT_NAME=clock_report_bad $(OPENROAD) flow/clock_report.tcl > $$log 2>&1 && { echo "the clock report passed a 1 ps skew limit"; exit 1; }; \
+	grep -m 1 "^MISS skew:" $$log || { echo "the clock report failed without a skew miss"; tail -5 $$log; exit 1; }; \
+	echo "the clock report failed the 1 ps skew limit"
+
 # Checks
 early: $(B)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(B)/place.odb --out $(B)/early

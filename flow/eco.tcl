@@ -1,0 +1,98 @@
+# Timing ECO on the routed database: repair what extraction still shows
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stage_report.tcl
+
+read_db $build_dir/route.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints [env_or_default SDC constraints/${design_top}_func.sdc]
+set_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Extracted parasitics of the routed database, else extracted here
+set spef [env_or_default ECO_SPEF $build_dir/route.spef]
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/backend_eco.spef
+  write_spef $spef
+}
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    }
+  }
+  return $slacks
+}
+set before [worst_slacks]
+puts "before the ECO: setup and hold at slow, then fast: $before"
+
+set markers_file $report_dir/route_drc.rpt
+set markers 0
+if {[file exists $markers_file]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [set handle [open $markers_file]]]]]
+  close $handle
+}
+
+set hold_margin [env_or_default ECO_HOLD_MARGIN 5]
+set needed [expr {[tcl::mathfunc::min {*}$before] < 0 || $markers > 0}]
+if {$needed} {
+  # Cells as they stand, to find the nets that the repair touches
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Pin swaps and buffer removal would leave wires on the wrong pins, so the
+  # repair only sizes cells and adds buffers.
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+    -max_passes [env_or_default REPAIR_PASSES 10]
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  detailed_placement
+  global_connect
+
+  # Wires of every net on a new, resized or moved cell are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter [env_or_default ROUTE_ITERATIONS 30] -verbose 1
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [set handle [open $report_dir/eco_drc.rpt]]]]]
+  close $handle
+
+  write_db $build_dir/eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco.spef }
+} else {
+  puts "ECO: no setup or hold violation and no router marker, nothing to change"
+  write_db $build_dir/eco.odb
+}
+
+report_stage eco [list \
+  [format "%-28s %10s" "repair run" [expr {$needed ? "yes" : "no"}]] \
+  [format "%-28s %10s" "before (setup/hold slow, fast)" [join [lmap value $before { format %.1f $value }] " "]] \
+  [format "%-28s %10d" "router DRC markers" $markers]]
+if {$markers > 0} { error "the ECO's routing ended with $markers DRC markers" }

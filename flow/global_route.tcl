@@ -1,0 +1,68 @@
+# Global routing, then repair on routed parasitics at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stage_report.tcl
+
+read_db $build_dir/cts.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints [env_or_default SDC constraints/${design_top}_func.sdc]
+set_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# Layer adjustments
+# M2 carries the pin escapes of every cell, so it keeps half its tracks in
+# reserve; the upper layers keep the platform's quarter.
+set_global_routing_layer_adjustment M2 [env_or_default ADJUST_M2 0.45]
+set_global_routing_layer_adjustment M3 [env_or_default ADJUST_M3 0.30]
+set_global_routing_layer_adjustment M4-M7 [env_or_default ADJUST_UPPER 0.25]
+
+# Global route with its congestion table kept for the report
+proc route_globally {args} {
+  tee -variable ::route_log [list global_route {*}$args]
+  set total [lsearch -inline -regexp [split $::route_log \n] {^Total\s}]
+  if {$total eq ""} { error "global_route printed no congestion table" }
+  lappend ::route_totals $total
+}
+
+pin_access
+route_globally -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+set congestion_lines [split $::route_log \n]
+set congestion_table [lrange $congestion_lines [lsearch -regexp $congestion_lines {Final congestion report}] \
+  [lsearch -regexp $congestion_lines {^Total\s}]]
+
+# Electrical repair and timing repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes [env_or_default REPAIR_PASSES 10]
+repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# A full pass over the repaired placement gives the guides and the final
+# congestion table, which the incremental passes don't print
+route_globally -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion_repair.rpt -verbose
+check_placement -verbose
+check_supplies
+check_constrained
+
+# Overflow from the last table: total overflow is its last column
+set overflow [lindex [lindex $route_totals end] end]
+if {![string is integer -strict $overflow]} { error "can't read the overflow from '[lindex $route_totals end]'" }
+
+estimate_parasitics -global_routing
+report_stage global_route [concat \
+  [list [format "%-28s %10d" "overflow" $overflow]] \
+  [list "" "congestion after the first pass"] $congestion_table \
+  [list "" "after repair" [lindex $route_totals end]]]
+if {$overflow > 0} { error "global routing left $overflow overflow" }
+
+write_db $build_dir/global_route.odb
