@@ -26,7 +26,7 @@ OPENROAD := openroad -exit -no_init
 COMMON := flow/common.tcl
 RTL := $(sort $(wildcard rtl/*.sv rtl/*.v)) $(wildcard flow/rtl_files.txt design.json)
 
-.PHONY: all synth floorplan pdn global_place place early early-global ci check-floorplan check-floorplan-global check-floorplan-bad check-flow-bad picture clean model xstate FORCE
+.PHONY: all synth floorplan pdn global_place place early early-global ci check-floorplan check-floorplan-global check-floorplan-bad check-flow-bad picture clean model xstate signoff FORCE
 all: place check-floorplan early
 
 synth: $(SYNTH_NETLIST)
@@ -185,6 +185,19 @@ check-flow-bad: $(B)/pdn.odb
 	    || { echo "$$sdc: global placement stopped for another reason"; tail -5 $$log; exit 1; }; \
 	done; \
 	echo "global placement stopped on each of $(BAD_CONSTRAINTS)"
+
+# Sign-off: the whole signoff run on the final database and the project's own
+# checks on the same build. It takes hours and runs outside CI.
+signoff: $(B)/final.odb $(B)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/full
+	scripts/scan_shift.sh
+	scripts/scan_shift.sh --bad
+	scripts/xstate.sh
+	scripts/xstate.sh --bad
+	tclsh flow/vt_share.tcl $(B)/final.v 25
+	tclsh flow/vt_share.tcl tests/cases/vt_share_slvt_heavy.v 25 > $(B)/logs/vt_share_bad.log 2>&1 && { echo "the SLVT check passed its bad case"; exit 1; } || true
+	CHECK_DB=$(B)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/reports/check_floorplan_final.rpt
+	$(MAKE) clock-report clock-report-bad
 
 picture: $(B)/reports/layout.png
 $(B)/reports/layout.png: $(B)/place.odb flow/picture.py

@@ -72,6 +72,8 @@ Debian's `rumur`.
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement |
+| `make final` | clock tree, global and detailed routing, ECO, fill, final database, netlist, DEF and GDS (not yet run to the end) |
+| `make signoff` | the whole `signoff` run on the final database and the project's own checks on it (not yet run) |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | the four-state Icarus run after each reset |
