@@ -25,12 +25,12 @@ figure has not been measured yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, `912df91` |
-| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, `912df91` |
-| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, `912df91` |
+| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, `bf6c448` |
+| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, `bf6c448` |
+| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, `bf6c448` |
 | Setup at SS, core clock 943 ps | 0 ps | +6.1 ps placed with ideal clocks; -27.9 ps after the tree and global route | placement_2 and route_1, `912df91` |
 | Hold at FF | 0 ps | -9.4 ps after global route | route_1, `912df91` |
-| Utilization at RTL freeze | 51% | 50.6% placed | placement_2, `912df91` |
+| Utilization (target at RTL freeze) | 51% | 50.6% placed | placement_2, `912df91` |
 | Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400) | placement_2, `912df91` |
 | Cells | about 46,000 placed | 45,052 placed, 39,990 synthesized | placement_2, `912df91` |
 | SLVT share | at most 25% | 2.8% | placement_2, `912df91` |
