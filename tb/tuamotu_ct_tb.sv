@@ -196,6 +196,7 @@ module tuamotu_ct_tb;
   longint read_accepted_cycle = 0;
   longint miss_ready_cycle = 0;
   longint long_frame_cycle = 0;
+  longint short_frame_cycle = 0;
   longint sweep_seen_cycle = 0;
   longint sweep_gone_cycle = 0;
 
@@ -640,6 +641,7 @@ module tuamotu_ct_tb;
     // A sweep shows at the miss port as three cycles between ready edges.
     if (miss_ready) begin
       if (cycle - miss_ready_cycle == 3) long_frame_cycle = cycle;
+      if (cycle - miss_ready_cycle == 2) short_frame_cycle = cycle;
       miss_ready_cycle = cycle;
     end
 
@@ -2018,6 +2020,129 @@ module tuamotu_ct_tb;
     check_counters_at_rest(1'b1);
   endtask
 
+  // Entries of backend X sit in set 0 (entry E) and in sets 510, 511, 1 and 2, all written
+  // before the arc moves its flows to another backend. A drain event for an unused backend starts
+  // a sweep from set 0, so its turn ends beside set 0 whichever way the walker runs. X's event
+  // is accepted in one of the last frames of that turn, while SYNs of other flows in these sets
+  // stream in at the sweep rate, every other one in set 0. The stimulus follows the core reset at
+  // fixed cycles, so calibrating trials without X's event show where the turn ends.
+  localparam longint SECOND_EVENT_SETUP = 700;
+  localparam int STREAM_SYNS = 90;
+
+  task automatic second_event_trial(bit [135:0] key, bit calibrate, bit streaming, longint stream_start,
+                                    longint offset, output longint last_frame);
+    bit [7:0] arc = key[135:128];
+    bit [9:0] drained = 10'(key[9:0] | 10'h1);
+    bit [9:0] moved = drained ^ 10'h201;
+    bit [9:0] unused = drained ^ 10'h0C3;
+    bit [31:0] care = 32'hFF00_01FF;
+    bit [8:0] held_sets[5] = '{9'd0, 9'd510, 9'd511, 9'd1, 9'd2};
+    bit [8:0] stream_sets[8] = '{9'd0, 9'd1, 9'd0, 9'd511, 9'd0, 9'd2, 9'd0, 9'd510};
+    bit [103:0] held[5];
+    bit [103:0] stream[8];
+    bit [287:0] word = '0;
+    bit [15:0] first_stream_tag;
+    bit [15:0] last_stream_tag;
+    bit [15:0] tag;
+    longint base;
+    longint first_event;
+    longint second_event;
+    start_block();
+    base = cycle;
+    program_key(key);
+    write_register(REG_CONTROL, 32'h0);
+
+    // entries naming X, then the arc without X
+    for (int i = 0; i < 8; i++) word[34 * i +: 24] = 24'hFF_FFFF;
+    word[281:272] = drained;
+    word[287:282] = 6'd1;
+    commit_arc(arc, word);
+    foreach (held[i]) begin
+      held[i] = tuple_for({arc, 15'b0, held_sets[i]}, care);
+      send_miss(held[i], SYN_FALLBACK);
+    end
+    wait_idle();
+    word[281:272] = moved;
+    word[287:282] = 6'd2;
+    commit_arc(arc, word);
+    foreach (stream[i]) stream[i] = tuple_for({arc, 15'b0, stream_sets[i]}, care);
+    stream[4] = stream[0];
+    stream[6] = stream[2];
+    first_event = base + SECOND_EVENT_SETUP;
+    if (cycle + 4 > first_event) fail("set-up of the second-event trial overran");
+
+    // the sweep, the stream and X's event
+    send_drain(unused, first_event);
+    second_event = first_event + offset;
+    if (!calibrate) send_drain(drained, second_event);
+    if (streaming) begin
+      for (int i = 0; i < STREAM_SYNS; i++) begin
+        send_miss(stream[i % 8], ANY_RESULT, first_event + stream_start);
+        if (i == 0) first_stream_tag = next_tag;
+      end
+      last_stream_tag = next_tag;
+    end
+    while (drain_queue.size() > 0 || drain_valid || miss_queue.size() > 0 || miss_valid) @(negedge clk);
+    if (drain_event_cycles[0] != first_event) fail("first drain event not accepted at its edge");
+    if (!calibrate) begin
+      if (drain_event_cycles.size() != 2 || drain_event_cycles[1] != second_event) begin
+        fail("drain event of X not accepted at its edge");
+      end
+      if (short_frame_cycle > first_event + 12) begin
+        fail($sformatf("two-cycle frame at %0d cycles after the first event, before X's event at %0d",
+                       short_frame_cycle - first_event, offset));
+      end
+      if (accepted_at[first_stream_tag] > second_event - 30 || accepted_at[last_stream_tag] < second_event + 60) begin
+        fail("the SYN stream does not span X's drain event");
+      end
+    end
+    wait_cycles(calibrate && !streaming ? 1000 : 100);
+    wait_sweep_end(calibrate ? first_event : second_event);
+    last_frame = long_frame_cycle - first_event;
+    wait_idle();
+    if (calibrate) return;
+
+    // no flow of X may hit X or insert X after the sweep
+    foreach (held[i]) begin
+      send_miss(held[i], SYN_FALLBACK);
+      tag = next_tag;
+      wait_idle();
+      if (decided_as[tag][15:6] != moved) begin
+        fail($sformatf("retransmit in set %0d after X's event at %0d: %s", held_sets[i], offset,
+                       decision_text(decided_as[tag])));
+      end
+      send_return(held[i], ACK_MATCH);
+      wait_idle();
+      if (last_insert[127:24] != held[i] || last_insert[23:14] != moved) begin
+        fail($sformatf("SYN-ACK in set %0d after X's event at %0d: insert %032h, expected backend %0d",
+                       held_sets[i], offset, last_insert, moved));
+      end
+    end
+    expect_register(counter_address(CNT_DRAIN_REMOVALS), 32'd5, "every entry of X removed once");
+  endtask
+
+  // The stream itself can move the end of the turn by a few frames, so the second calibration
+  // runs with the stream placed by the first. X's event then takes every edge of the last seven
+  // frames of the turn, one trial each.
+  task automatic second_event_at_turn_end();
+    bit [135:0] key = random_key();
+    longint quiet_end;
+    longint turn_end;
+    longint stream_start;
+    longint ignored;
+    second_event_trial(key, 1'b1, 1'b0, 0, 0, quiet_end);
+    stream_start = quiet_end - 150;
+    second_event_trial(key, 1'b1, 1'b1, stream_start, 0, turn_end);
+    $display("turn from set 0 ends with a three-cycle frame %0d cycles after the first event, %0d with the SYN stream",
+             quiet_end, turn_end);
+    for (longint offset = turn_end - 20; offset <= turn_end && !failed; offset++) begin
+      second_event_trial(key, 1'b0, 1'b1, stream_start, offset, ignored);
+    end
+    $display("drain events of X at %0d to %0d cycles after the first event: no flow of X hit X or inserted X after the sweep",
+             turn_end - 20, turn_end);
+    check_counters_at_rest(1'b1);
+  endtask
+
   // The walker against lookups of the same set during sweeps, a SYN flood during a sweep,
   // and ageing with and without the ageing walk.
   task automatic test_walker();
@@ -2128,6 +2253,7 @@ module tuamotu_ct_tb;
     retransmit_at_sweep_end();
     drain_at_every_offset_from_second_syn();
     syn_across_sweep_end();
+    second_event_at_turn_end();
   endtask
 
   // A core reset in the middle of retransmits over a well-filled table, with stamps of 1 to about
