@@ -8,10 +8,14 @@ DESIGN := tuamotu_ct
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD ?= build/flow
 export FLOW_THREADS ?= 4
+# Detailed routing and its ECO run on more threads; each stage repeats
+# exactly at its own fixed count
+export ROUTE_THREADS ?= 8
 export UTILIZATION ?= 51
 # placed over synthesized standard-cell area in the trial placement (runs/)
 export PLACED_GROWTH ?= 1.13
 export PLACE_DENSITY ?= 0.62
+export DRAIN_REGION ?=
 export DIE_WIDTH ?=
 export TMPDIR := /tmp
 export TERM ?= xterm
@@ -74,7 +78,7 @@ $(B)/pdn.odb: $(B)/stamps/pdn $(B)/floorplan.odb
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(B)/stamps/global_place: $(B)/stamps/pdn FORCE
-	$(call stamp,$< $(COMMON) flow/scan.tcl flow/global_place.tcl $(SDC),$(FLOW_THREADS) $(PLACE_DENSITY))
+	$(call stamp,$< $(COMMON) flow/scan.tcl flow/regions.tcl flow/global_place.tcl $(SDC),$(FLOW_THREADS) $(PLACE_DENSITY) $(DRAIN_REGION))
 
 $(B)/global_place.odb: $(B)/stamps/global_place $(B)/pdn.odb
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -114,13 +118,13 @@ $(B)/global_route.odb: $(B)/stamps/global_route $(B)/cts.odb
 # Detailed routing stops at ROUTE_ITERATIONS or the time-out, whichever
 # comes first
 $(B)/stamps/route: $(B)/stamps/global_route FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/route.tcl $(SDC),$(FLOW_THREADS) $(ROUTE_ITERATIONS))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/route.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 
 $(B)/route.odb: $(B)/stamps/route $(B)/global_route.odb
 	$(call run,route,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/route.tcl)
 
 $(B)/stamps/eco: $(B)/stamps/route FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/eco.tcl $(SDC),$(FLOW_THREADS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/eco.tcl $(SDC),$(ROUTE_THREADS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS))
 
 $(B)/eco.odb: $(B)/stamps/eco $(B)/route.odb
 	$(call run,eco,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/eco.tcl)

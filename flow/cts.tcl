@@ -204,13 +204,45 @@ if {![llength [dict get $crossing clk]] || ![llength [dict get $crossing axi_clk
 set axi_root [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] 0]
 delay_branch axi_clk_root axi_clk [dict get $crossing axi_clk] clk [dict get $crossing clk] $axi_root
 
-# SRAM clock pins against the registers
+# SRAM clock pins ahead of the registers
+# A macro's read data leaves 240 ps after its clock and must reach the S3
+# registers in the same cycle, while its inputs come from registers with
+# slack to spare. In the first routed run (run record route_1) the pending
+# macros were clocked up to 73 ps after the registers that capture their
+# data, and those paths were the worst of the design. Each macro's leaf
+# buffer therefore moves up the tree, one buffer level at a time, until its
+# clock pin leads the mean register insertion at the slow corner by
+# SRAM_CLOCK_LEAD ps or the root is reached.
 set latencies [::clock_arrival::latencies]
 set register_mean [mean_insertion $latencies clk $ungated slow]
+set sram_lead [env_or_default SRAM_CLOCK_LEAD 20.0]
+proc sram_arrival {inst_name} {
+  set pin [get_pins $inst_name/clk]
+  sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+}
 foreach {iterm net} $macro_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-  set line [format "%-52s slow %6.1f against %6.1f ps" [[$iterm getInst] getName] [sta::time_sta_ui $arrival] $register_mean]
+  set name [[$iterm getInst] getName]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "no clock buffer in front of $name"
+  }
+  set buffer [$driver getInst]
+  set before [sram_arrival $name]
+  set moves 0
+  while {[sram_arrival $name] > $register_mean - $sram_lead && $moves < 4} {
+    set buffer_input [input_iterm $buffer]
+    set driver [[$buffer_input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+    set upper [[input_iterm $driver_inst] getNet]
+    $buffer_input disconnect
+    $buffer_input connect $upper
+    estimate_parasitics -placement
+    incr moves
+  }
+  set line [format "%-52s slow %6.1f, after %d moves %6.1f, against %6.1f ps" $name $before $moves \
+    [sram_arrival $name] $register_mean]
   puts $line
   puts $balance_report $line
 }

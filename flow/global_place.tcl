@@ -15,7 +15,11 @@ check_macros
 check_supplies
 check_constrained */SI
 
-global_placement -timing_driven -density [env_or_default PLACE_DENSITY 0.62]
+if {[env_or_default DRAIN_REGION ""] ne "none"} {
+  source $flow_dir/regions.tcl
+  drain_region
+}
+global_placement -timing_driven -density [env_or_default PLACE_DENSITY 0.62] {*}[env_or_default GPL_ARGS ""]
 
 # Chains are stitched on legal locations, and the checks read a legal placement
 detailed_placement
