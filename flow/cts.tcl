@@ -217,6 +217,8 @@ set latencies [::clock_arrival::latencies]
 set register_mean [mean_insertion $latencies clk $ungated slow]
 set sram_lead [env_or_default SRAM_CLOCK_LEAD 20.0]
 proc sram_arrival {inst_name} {
+  # a timing update first, since at_vertex reads arrivals as they stand
+  sta::worst_slack_cmd max
   set pin [get_pins $inst_name/clk]
   sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
 }
