@@ -10,7 +10,7 @@ export FLOW_BUILD ?= build/flow
 export FLOW_THREADS ?= 4
 # Detailed routing and its ECO run on more threads; each stage repeats
 # exactly at its own fixed count
-export ROUTE_THREADS ?= 8
+export ROUTE_THREADS ?= 12
 export UTILIZATION ?= 51
 # placed over synthesized standard-cell area in the trial placement (runs/)
 export PLACED_GROWTH ?= 1.13
@@ -93,7 +93,7 @@ $(B)/place.odb: $(B)/stamps/place $(B)/global_place.odb
 export HOLD_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 5
 export ROUTE_ITERATIONS ?= 30
-ROUTE_TIMEOUT ?= 5400
+ROUTE_TIMEOUT ?= 9000
 CLOCK_HELPERS := $(COMMON) flow/scan.tcl flow/stage_report.tcl flow/clock_tree.tcl
 
 .PHONY: cts global_route route eco final final-picture clock-report clock-report-bad

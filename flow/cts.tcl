@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+source $flow_dir/scan_enable.tcl
+scan_enable_tree
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_report.tcl
-set_thread_count [env_or_default ROUTE_THREADS 8]
+set_thread_count [env_or_default ROUTE_THREADS 12]
 
 read_db $build_dir/route.odb
 read_timing_views

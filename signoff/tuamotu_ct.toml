@@ -31,3 +31,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan; the RTL drives scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response is always 0 (Tuamotu-CT interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words and the slave decodes address bits 11:2; bits 1:0 are ignored (Tuamotu-CT interface, section Registers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "the chip may assert and release either reset at any time; each passes through its own domain's two-flop reset_sync, and everything else resets from that output (Tuamotu-CT specification, section Resets)"
