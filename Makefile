@@ -15,7 +15,11 @@ export UTILIZATION ?= 51
 # placed over synthesized standard-cell area in the trial placement (runs/)
 export PLACED_GROWTH ?= 1.13
 export PLACE_DENSITY ?= 0.62
-export DRAIN_REGION ?=
+export DRAIN_REGION ?= none
+# Soft blockages over the upper tier of the two pending-table channels
+# (flow/regions.tcl, run record placement_3)
+export CHANNEL_BLOCKAGES ?= 70.2 116.3 81.2 200.34 114.84 116.3 125.84 200.34
+export USEFUL_SKEW_BUFFERS ?= 0
 export DIE_WIDTH ?=
 export TMPDIR := /tmp
 export TERM ?= xterm
@@ -78,7 +82,7 @@ $(B)/pdn.odb: $(B)/stamps/pdn $(B)/floorplan.odb
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(B)/stamps/global_place: $(B)/stamps/pdn FORCE
-	$(call stamp,$< $(COMMON) flow/scan.tcl flow/regions.tcl flow/global_place.tcl $(SDC),$(FLOW_THREADS) $(PLACE_DENSITY) $(DRAIN_REGION))
+	$(call stamp,$< $(COMMON) flow/scan.tcl flow/regions.tcl flow/global_place.tcl $(SDC),$(FLOW_THREADS) $(PLACE_DENSITY) $(DRAIN_REGION) $(CHANNEL_BLOCKAGES))
 
 $(B)/global_place.odb: $(B)/stamps/global_place $(B)/pdn.odb
 	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -104,7 +108,7 @@ eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
-	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN))
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS))
 
 $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

@@ -253,6 +253,45 @@ foreach {iterm net} $macro_clock_pins {
 }
 close $balance_report
 
+# Useful skew at the drain-group registers
+# In a free placement the drain bits spread along the pending-table channels,
+# and the group select into core.liveness.group_bits misses by about 90 ps
+# with ideal clocks (run record placement_3), while the S4 logic that these
+# registers feed has slack to spare. Their clock is delayed by a chain of
+# USEFUL_SKEW_BUFFERS buffers on each leaf net that feeds them, built here
+# ahead of timing repair, which then sees the skew.
+set skew_pattern [env_or_default USEFUL_SKEW_REGISTERS core.liveness.group_bits*]
+set skew_buffers [env_or_default USEFUL_SKEW_BUFFERS 0]
+if {$skew_buffers > 0} {
+  set by_net [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $skew_pattern [$inst getName]]} continue
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] "[$inst getName]/CLK"
+  }
+  if {![dict size $by_net]} { error "no register matches $skew_pattern" }
+  set chain 0
+  dict for {net pins} $by_net {
+    set load_pins {}
+    foreach pin $pins { lappend load_pins {*}[get_pins $pin] }
+    if {[llength $load_pins] != [llength $pins]} { error "useful skew: pins of $net not found" }
+    for {set step 0} {$step < $skew_buffers} {incr step} {
+      set feed [sta::get_full_name [get_nets -of_objects [lindex $load_pins 0]]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $feed -load_pins $load_pins \
+        -buffer_name skew_${chain}_$step -net_name skew_net_${chain}_$step
+    }
+    incr chain
+  }
+  estimate_parasitics -placement
+  set latencies [::clock_arrival::latencies]
+  set skewed {}
+  foreach inst [$block getInsts] {
+    if {[string match $skew_pattern [$inst getName]]} { lappend skewed [$inst getName] }
+  }
+  set line [format "useful skew: %d leaf nets, %d buffers each; %s at %.1f ps against %.1f ps at the slow corner" \
+    $chain $skew_buffers $skew_pattern [mean_insertion $latencies clk $skewed slow] $register_mean]
+  puts $line
+}
+
 # Timing with the built tree
 set ::clock_tree_built 1
 read_constraints $sdc

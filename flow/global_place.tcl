@@ -15,10 +15,9 @@ check_macros
 check_supplies
 check_constrained */SI
 
-if {[env_or_default DRAIN_REGION ""] ne "none"} {
-  source $flow_dir/regions.tcl
-  drain_region
-}
+source $flow_dir/regions.tcl
+if {[env_or_default DRAIN_REGION ""] ne "none"} { drain_region }
+channel_blockages
 global_placement -timing_driven -density [env_or_default PLACE_DENSITY 0.62] {*}[env_or_default GPL_ARGS ""]
 
 # Chains are stitched on legal locations, and the checks read a legal placement
