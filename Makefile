@@ -195,16 +195,27 @@ check-flow-bad: $(B)/pdn.odb
 	echo "global placement stopped on each of $(BAD_CONSTRAINTS)"
 
 # Sign-off: the whole signoff run on the final database and the project's own
-# checks on the same build. It takes hours and runs outside CI.
-signoff: $(B)/final.odb $(B)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out build/signoff/full
+# checks on the same build. It takes hours and runs outside CI. Both halves
+# run even when the other fails (make -k); SIGNOFF_ARGS may add --record.
+SIGNOFF_THREADS ?= $(ROUTE_THREADS)
+SIGNOFF_ARGS ?=
+.PHONY: signoff-run signoff-own
+signoff:
+	$(MAKE) -k -j2 signoff-run signoff-own
+
+signoff-run: $(B)/final.odb $(B)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
+
+signoff-own: $(B)/final.odb $(B)/final.v
 	scripts/scan_shift.sh
 	scripts/scan_shift.sh --bad
 	scripts/xstate.sh
 	scripts/xstate.sh --bad
 	tclsh flow/vt_share.tcl $(B)/final.v 25
-	tclsh flow/vt_share.tcl tests/cases/vt_share_slvt_heavy.v 25 > $(B)/logs/vt_share_bad.log 2>&1 && { echo "the SLVT check passed its bad case"; exit 1; } || true
+	@tclsh flow/vt_share.tcl tests/cases/vt_share_slvt_heavy.v 25 > $(B)/logs/vt_share_bad.log 2>&1 \
+	  && { echo "the SLVT check passed its bad case"; exit 1; } || echo "the SLVT check failed its bad case"
 	CHECK_DB=$(B)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(B)/reports/check_floorplan_final.rpt
+	$(MAKE) check-floorplan-bad
 	$(MAKE) clock-report clock-report-bad
 
 picture: $(B)/reports/layout.png

@@ -7,8 +7,9 @@ finding below has a case that fails, and each was settled in the plan, in
 Tuamotu-CT interface or in the documents beside it. Bench runs are named by their
 ``+test`` argument, and all twelve pass on the RTL. The protocol models run with
 ``make model`` and both pass. The floorplan and placement runs are ``make place
-check-floorplan``, and placed timing is read from the placement, before the
-clock tree. A run marked planned does not exist yet.
+check-floorplan``; the first full pass to GDS is run route_2, and its sign-off
+run is signoff_1 (both in the run records), whose results stand in the README
+and in signoff/pending. A run marked planned does not exist yet.
 
 First review
 ------------
@@ -110,9 +111,9 @@ First review
        north-east, and the ring column (44 by 126 um) is in the south-west. The
        floorplan script checks the fit. Utilization is now measured on placed
        cells (I8).
-     - trial placement and the placement of the current RTL with the fit check,
-       ``make check-floorplan`` and a layout picture; run at RTL freeze
-       (planned)
+     - ``make check-floorplan`` on the placement of the frozen RTL
+       (placement_3) and on its final database (route_2, through ``make
+       signoff``), with the layout pictures of both runs
    * - R9
      - A final revision with one more select stage lands its decision on a
        write edge. The write moves two cycles later, and forwarding from one
@@ -161,8 +162,9 @@ same way.
      - high
      - The integration notes limit the pin skew to 20 ps, and the constraints
        add 20 ps to the uncertainty of the crossing paths in both directions.
-     - placed timing at FF with the added uncertainty (the crossing paths meet
-       hold); sign-off hold after the clock tree (planned)
+     - sign-off timing of the routed layout at FF in the functional mode,
+       with the added uncertainty (run signoff_1; its result is in
+       signoff/pending if it misses)
    * - R12
      - With round-robin service, a SYN-ACK accepted after its SYN can be served
        first, miss, and leave the entry behind it.
@@ -307,8 +309,10 @@ Found after the first placement
        before the latest sweep restart; it waits one cycle and checks the set
        itself.
      - directed simulation outside the bench: 47 of 5,760 trials failed
-       before the fix and none after. No bench run reaches this window, so a
-       bench case is still open.
+       before the fix and none after. ``+test=walker`` now moves a second
+       drain event over the last 21 cycles of a sweep's pass and passes, but
+       it was not run on the RTL before the fix, so whether it reaches this
+       window is not shown and the bench case stays open.
    * - F2
      - An arc retry in the write slot just before the frame that the walker
        takes blocks the walker for that frame. Its frame count has already

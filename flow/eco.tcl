@@ -52,9 +52,12 @@ if {$needed} {
   }
 
   # Pin swaps and buffer removal would leave wires on the wrong pins, so the
-  # repair only sizes cells and adds buffers.
+  # repair only sizes cells and adds hold buffers. Setup repair adds no
+  # buffers either: its rebuffering needs the global routes of the nets it
+  # splits, which the routed database no longer holds (RSZ-0074 on the
+  # first run of this stage, run record route_2).
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering \
     -max_passes [env_or_default REPAIR_PASSES 10]
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   detailed_placement

@@ -49,3 +49,13 @@ the stage was not reached.
      - \-
      - 49,319
      - 5,867.0
+   * - placement_3
+     - commit ``bf6c448``
+     - detailed placement (kept: upper channel tier blocked)
+     - +1.0
+     - 0
+     - -4.9
+     - 3 (quick global route)
+     - \-
+     - 45,051
+     - 5,455.2
