@@ -59,3 +59,13 @@ the stage was not reached.
      - \-
      - 45,051
      - 5,455.2
+   * - route_2
+     - commit ``bf6c448``
+     - final database and GDS, after the ECO
+     - -30.0
+     - -601
+     - +3.9
+     - 0
+     - 0
+     - 48,555
+     - 5,818.7

@@ -117,3 +117,66 @@ them. Setup repair in the ECO now only resizes cells (flow/eco.tcl). In the
 second run it took the estimated worst setup slack from -75.9 to -17.0 ps by
 resizing 692 cells, and hold repair added 33 buffers; 1,637 nets were routed
 again.
+After the ECO's routing (three iterations, no marker left) and a fresh
+extraction, from the stage summary::
+
+    setup WNS (slow)                  -30.0 ps
+    setup TNS (slow)                 -601.1 ps
+    hold WNS (fast)                     3.9 ps
+    hold TNS (fast)                     0.0 ps
+    standard cells                    48555
+    standard-cell area               5818.7 um2
+    SLVT cells                         1180 (2.4 %)
+    router DRC markers                    0
+
+The worst setup path is still the group select into the drain-group
+register (``core.liveness.group_bits[120]``, -30.0 ps), captured at 294.2 ps
+against a launch later in the tree.
+
+Finish
+------
+
+Fill took every row (10,745.5 um2 of rows, cells and fill alike; 176,714
+filler cells). The final database, netlist, DEF and GDS were written; the GDS
+is streamed by KLayout with the platform's technology file and layer map,
+with the SRAM macros left as empty cells (the platform has no layout for
+them). ASAP7 has no antenna rules, so no antenna repair is run; the route
+stage's check_antennas reads the routed wires. The layout picture is
+``images/route_2.png`` (flow/picture_final.py).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global route
+     - After detailed route
+     - After the ECO (final)
+   * - WNS at SS (ps)
+     - +4.8
+     - -92.8
+     - -75.9
+     - -30.0
+   * - TNS at SS (ps)
+     - 0
+     - -4,944.8
+     - -6,421.2
+     - -601.1
+   * - Hold at FF (ps)
+     - +7.5
+     - -15.1
+     - -13.7
+     - +3.9
+   * - Cells
+     - 48,243
+     - 48,522
+     - 48,522
+     - 48,555
+   * - Standard-cell area (um2)
+     - 5,786.9
+     - 5,810.0
+     - 5,810.0
+     - 5,818.7
+
+These are the flow's own figures (OpenROAD, the flow's constraints). The
+sign-off figures of this layout are those of run signoff_1.

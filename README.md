@@ -12,53 +12,93 @@ gets one 32-bit decision, in acceptance order, at one descriptor every two
 clocks. The block is one flat level in ASAP7 at 1.06 GHz, with eleven SRAM
 macros, configured over AXI4-Lite.
 
-![Placement at RTL commit 912df91](runs/images/placement_2.png)
+![Final layout of run route_2](runs/images/route_2.png)
 
-The picture is the placed design of run placement_2 (pending table in the
-north-east, ring in the south-west, 144.7 x 202.6 um).
+The picture is the routed layout of run route_2 (RTL commit `bf6c448`, flow at
+commit `8e6ef38`): the pending table in the north-east, the ring column in the
+south-west, 144.72 x 202.608 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit `bf6c448`, the last commit that changed rtl/.
+Later RTL changes need a reason from a report, a review or a failing test.
+Coverage of that RTL by the bench is 99.6% of lines and 99.6% of branches
+(signoff's coverage check in the CI run of commit `26b2c04`; `make ci` runs
+it on every landing).
 
 Targets and results
 -------------------
 
-Figures come from the runs named, on the commit given. A dash means that the
-figure has not been measured yet.
+Figures come from the runs named, on RTL commit `bf6c448`. A dash means that
+the figure has not been measured.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, `bf6c448` |
-| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, `bf6c448` |
-| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, `bf6c448` |
-| Setup at SS, core clock 943 ps | 0 ps | +6.1 ps placed with ideal clocks; -27.9 ps after the tree and global route | placement_2 and route_1, `912df91` |
-| Hold at FF | 0 ps | -9.4 ps after global route | route_1, `912df91` |
-| Utilization (target at RTL freeze) | 51% | 50.6% placed | placement_2, `912df91` |
-| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400) | placement_2, `912df91` |
-| Cells | about 46,000 placed | 45,052 placed, 39,990 synthesized | placement_2, `912df91` |
-| SLVT share | at most 25% | 2.8% | placement_2, `912df91` |
-| Static IR drop | 3% per rail | - | not run |
-| Routing overflow | 0 | 0 after global route | route_1, `912df91` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | - | not run: no routed database of the current RTL |
+| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload` (CI run of `26b2c04`) |
+| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep` (CI run of `26b2c04`) |
+| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload` (CI run of `26b2c04`) |
+| Setup at SS, core clock 943 ps | 0 ps | -30.0 ps (flow's figure after the ECO) | route_2 |
+| Hold at FF | 0 ps | +3.9 ps (flow's figure after the ECO) | route_2 |
+| Utilization (placed standard cells over the core outside macros and halos) | 51% | 50.6% placed; 5,818.7 um2 of cells in the final database | placement_3, route_2 |
+| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400) | placement_3 |
+| Cells | about 46,000 placed | 45,051 placed, 48,555 final, 40,062 synthesized | placement_3, route_2 |
+| SLVT share | at most 25% | 2.4% of final cells | route_2 |
+| Routing | no overflow, no marker | 0 overflow, 0 markers | route_2 |
+| Static IR drop | 3% per rail | - | signoff_1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | - | signoff_1 |
+
+Sign-off
+--------
+
+`signoff run signoff/tuamotu_ct.toml` was started whole on the final
+database of route_2 (run signoff_1), in the functional and shift modes at the
+slow and fast corners. It had not finished when this README was written, so
+signoff/pending and runs/signoff.csv are not written yet, and the block is
+not signed off. Its first checks passed: lock, size, structure, equivalence
+of the final netlist with the synthesized one, macros and LVS (ASAP7 has no
+LVS deck; signoff traces the GDS's metal and vias to the cells' pins).
+
+The project's own checks run with `make signoff` beside the signoff run,
+each seen to fail once on a bad input: the scan shift simulation through
+every chain of the final netlist, the four-state Icarus run after each
+reset, the SLVT share, the floorplan check on the final database
+(utilization, outline, pin sides and layers, reserved M7 tracks, chains)
+and the clock report (skew and insertion of both clocks). They were running
+on route_2 when this README was written.
+
+The block is one flat level, so flat timing across a hierarchy does not
+apply. The constraints set no slew limit on clock paths, so no clock-pin
+slew check is made beyond signoff's own electrical check.
 
 Status
 ------
 
 Closed: the specification and interface, the protocol models, the full-size
-RTL, the reference model and the twelve-run testbench (bench, coverage and
-mutant checks of `signoff` pass), the four-state check, the scan shift
-simulation on the placed netlist, and the flow through detailed placement on
-the designed floorplan.
+RTL (frozen), the reference model and the twelve-run testbench (bench,
+coverage and mutant checks of `signoff` pass in CI), the four-state check,
+scan stitching and the scan shift simulation, and the flow from RTL to GDS,
+with an ECO stage, in `make final`.
 
-Open: detailed routing, fill, GDS, the ECO stage and the whole sign-off run.
-The clock tree and global routing ran once (route_1) on RTL commit `912df91`
-and miss setup by 27.9 ps on the path from the pending-table macros into the
-drain-group register; the RTL has changed since (walker fix, `bf6c448`). The
-final revision (admission limits) is not started. The base revision is not
-signed off, and the RTL is not frozen.
+Open: the sign-off run's results (above), setup at SS (-30.0 ps in the
+flow after the ECO, on the drain-group select), and these known weaknesses:
 
-Mutant survivors: three mutants survive the bench without failing it. An AXI
-request bit in the AXI reset branch and the walker's idle condition during the
-memory clear give a trace identical at every port in every run. The walker's
-start set after a core reset is not fixed by the interface, so no port check
-can see it. All three are within the check's bars.
+- The walker's bound can be exceeded after an arc retry at the taken frame
+  (Tuamotu-CT design review, F2); the bench case for F1 is not shown to
+  reach its window.
+- Mutant survivors: three mutants survive the bench without failing it
+  (signoff's mutant check passes, 96.7% of all and 90% of control mutants in
+  the CI run of commit `26b2c04`): an AXI request bit in the AXI reset branch
+  (rtl/ct_axil.sv line 98), the walker's idle condition during the memory
+  clear (rtl/ct_walker.sv line 70) and bit 5 of the walker's start set after
+  reset (rtl/ct_walker.sv line 114). The first two give a trace identical at
+  every port in every run; the start set is not fixed by the interface, so
+  no port check can see it.
+- The walker's start set after a core reset is not fixed by the interface,
+  and some bench cases assume it.
+- The flow times the functional mode only, so shift-mode hold on the scan
+  inputs gets no repair of its own.
+- The final revision (admission limits) is not started.
 
 Using it
 --------
@@ -71,13 +111,14 @@ Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
-| `make place` | synthesis, floorplan, power grid, global and detailed placement |
-| `make final` | clock tree, global and detailed routing, ECO, fill, final database, netlist, DEF and GDS (not yet run to the end) |
-| `make signoff` | the whole `signoff` run on the final database and the project's own checks on it (not yet run) |
+| `make place` | synthesis, floorplan, power grid, global and detailed placement (4 threads) |
+| `make final` | clock tree, global and detailed routing (12 threads), ECO, fill, final database, netlist, DEF and GDS |
+| `make signoff` | from a clean checkout: everything up to GDS, then the whole `signoff` run and the project's own checks; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
+| `make final-picture` | the layout picture of the final database |
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | the four-state Icarus run after each reset |
-| `scripts/scan_shift.sh` | the scan shift simulation through all eight chains |
+| `scripts/scan_shift.sh` | the scan shift simulation through all eight chains of the final netlist |
 
 The test command is `make ci`. Stages rerun when the content of their inputs
 changes. Everything is built under `build/`.
@@ -89,5 +130,3 @@ doc/spec.rst is the specification, doc/interface.rst the ports and registers,
 doc/integration.rst the notes for chip integration, doc/design_review.rst the
 review table, and doc/final_revision.rst the admission limits of the final
 revision. runs/index.rst lists the runs.
-
-The block is one flat level, so flat timing across a hierarchy does not apply.
