@@ -169,7 +169,7 @@ check-floorplan: $(B)/place.odb
 
 # The check must fail on each fault that the bad case puts into a placed design
 BAD_CASE := tests/cases/floorplan_bad.tcl
-BAD_FAULTS := outline utilization orientation halo blockage pins layers tracks chains
+BAD_FAULTS := outline utilization orientation halo blockage pins layers tracks wires chains
 check-floorplan-bad: $(B)/global_place.odb
 	@for fault in $(BAD_FAULTS); do \
 	  log=$(B)/logs/check_floorplan_bad_$$fault.log; \

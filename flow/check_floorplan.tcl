@@ -246,6 +246,102 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins by side: $counted"
 
+
+# Signal wires of a routed database
+# OpenROAD's Tcl interface gives no way to walk a net's wire, so the routed
+# wires are read from the DEF written with the database (CHECK_DEF, by
+# default the .def beside the .odb): each segment of the NETS section as a
+# box widened by half the layer's width, and each via's shapes. A routed
+# database without its DEF, or with a DEF whose routed nets differ in
+# number, is a miss. Files in ::extra_def_files are read as well (bad cases).
+if {![info exists ::extra_def_files]} { set ::extra_def_files {} }
+proc def_wire_boxes {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set boxes {}
+  set routed 0
+  set scale 1.0
+  set in_nets 0
+  set handle [open $def_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {double([$block getDbUnitsPerMicron]) / $units}]
+    }
+    if {[regexp {^\s*NETS\s} $line]} { set in_nets 1; continue }
+    if {[regexp {^\s*END NETS} $line]} break
+    if {!$in_nets} continue
+    if {![regexp {(?:\+\s*ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> layer_name rest]} continue
+    if {[string match "*ROUTED*" $line]} { incr routed }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "$def_file: unknown layer $layer_name in '$line'" }
+    set half [expr {[$layer getWidth] / 2}]
+    set last {}
+    set tokens [regexp -all -inline {\([^)]*\)|[^\s;]+} $rest]
+    for {set i 0} {$i < [llength $tokens]} {incr i} {
+      set token [lindex $tokens $i]
+      if {[string index $token 0] eq "("} {
+        set coords [regexp -all -inline {\S+} [string trim $token "()"]]
+        if {[llength $last]} {
+          lassign $last lx ly
+        } else { set lx 0; set ly 0 }
+        set x [expr {[lindex $coords 0] eq "*" ? $lx : round([lindex $coords 0] * $scale)}]
+        set y [expr {[lindex $coords 1] eq "*" ? $ly : round([lindex $coords 1] * $scale)}]
+        if {[llength $last]} {
+          lappend boxes [list $layer_name [expr {min($lx, $x) - $half}] [expr {min($ly, $y) - $half}] \
+            [expr {max($lx, $x) + $half}] [expr {max($ly, $y) + $half}]]
+        }
+        set last [list $x $y]
+      } elseif {$token eq "RECT"} {
+        incr i
+        lassign [regexp -all -inline {\S+} [string trim [lindex $tokens $i] "()"]] x0 y0 x1 y1
+        lassign $last lx ly
+        lappend boxes [list $layer_name [expr {$lx + round($x0 * $scale)}] [expr {$ly + round($y0 * $scale)}] \
+          [expr {$lx + round($x1 * $scale)}] [expr {$ly + round($y1 * $scale)}]]
+      } elseif {$token in {MASK VIRTUAL}} {
+        incr i
+      } elseif {[llength $last]} {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} { set via [$tech findVia $token] }
+        if {$via eq "NULL"} { error "$def_file: unknown via $token in '$line'" }
+        lassign $last lx ly
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq "NULL"} continue
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$lx + [$box xMin]}] [expr {$ly + [$box yMin]}] \
+            [expr {$lx + [$box xMax]}] [expr {$ly + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  close $handle
+  return [list $routed $boxes]
+}
+
+proc signal_wire_boxes {} {
+  set block [ord::get_db_block]
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { incr wired }
+  }
+  set boxes {}
+  if {$wired} {
+    set def_file [env_or_default CHECK_DEF "[file rootname $::database].def"]
+    if {![file exists $def_file]} {
+      miss wires "the database has $wired routed nets and $def_file does not exist"
+    } else {
+      lassign [def_wire_boxes $def_file] routed boxes
+      if {$routed != $wired} { miss wires "$def_file routes $routed nets, the database $wired" }
+      puts "signal wires: [llength $boxes] shapes of $routed routed nets read from $def_file"
+    }
+  }
+  foreach extra $::extra_def_files {
+    lassign [def_wire_boxes $extra] routed more
+    lappend boxes {*}$more
+    puts "signal wires: [llength $more] more shapes from $extra"
+  }
+  return $boxes
+}
+
 # Routing layers
 set top_signal [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 set limit [[$tech findLayer M7] getRoutingLevel]
@@ -253,14 +349,11 @@ if {$top_signal > $limit || [[$tech findLayer [lindex $signal_layers 0]] getRout
   miss layers "the flow routes signals on $signal_layers"
 }
 if {$supply_layers ne {M8 M9}} { miss layers "the flow's supply layers are $supply_layers" }
+set wire_boxes [signal_wire_boxes]
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $limit} { incr high_wires }
-  }
+foreach box $wire_boxes {
+  set layer [$tech findLayer [lindex $box 0]]
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} { incr high_wires }
 }
 if {$high_wires} { miss layers "$high_wires signal shapes above M7" }
 foreach net {VDD VSS} {
@@ -321,15 +414,15 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getName] eq $reserved_layer && [on_reserved [$shape xMin] [$shape xMax]]} { incr crossings }
-    }
-  }
 }
+set wire_crossings 0
+foreach box $wire_boxes {
+  lassign $box layer x0 y0 x1 y1
+  if {$layer eq $reserved_layer && [on_reserved $x0 $x1]} { incr wire_crossings }
+}
+if {$wire_crossings} { miss wires "$wire_crossings signal wire shapes on or beside reserved $reserved_layer tracks" }
 if {$crossings} { miss tracks "$crossings shapes on or beside reserved $reserved_layer tracks" }
-puts "reserved $reserved_layer tracks: [dict size $reserved], shapes on them: $crossings"
+puts "reserved $reserved_layer tracks: [dict size $reserved], supply shapes on them: $crossings, signal wire shapes on them: $wire_crossings"
 
 # Scan chains
 proc find_port_net {name} {

@@ -58,6 +58,20 @@ switch -- $fault {
     set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
     odb::dbSBox_create $swire $m7 [expr {$x - 64}] 0 [expr {$x + 64}] [[$block getDieArea] yMax] STRIPE
   }
+  wires {
+    # A signal wire on the first reserved M7 track, read as a routed net
+    set m7 [[[ord::get_db] getTech] findLayer M7]
+    set x [lindex [[$block findTrackGrid $m7] getGridX] 30]
+    set fragment [file join [file dirname $::env(CHECK_DB)] floorplan_bad_wire.def]
+    set handle [open $fragment w]
+    puts $handle "UNITS DISTANCE MICRONS $dbu ;"
+    puts $handle "NETS 1 ;"
+    puts $handle "- bad_wire"
+    puts $handle "  + ROUTED M7 ( $x 10000 ) ( * 50000 ) ;"
+    puts $handle "END NETS"
+    close $handle
+    set ::extra_def_files [list $fragment]
+  }
   chains {
     # One flop taken off its chain
     foreach inst [$block getInsts] {
