@@ -69,3 +69,13 @@ the stage was not reached.
      - 0
      - 48,555
      - 5,818.7
+   * - signoff_1
+     - commit ``bf6c448`` (layout of route_2)
+     - whole signoff run: FAIL on slack and electrical
+     - -30.0
+     - -601
+     - +3.9
+     - \-
+     - 0
+     - 43,246 (no taps)
+     - 5,663.8

@@ -45,31 +45,51 @@ the figure has not been measured.
 | Cells | about 46,000 placed | 45,051 placed, 48,555 final, 40,062 synthesized | placement_3, route_2 |
 | SLVT share | at most 25% | 2.4% of final cells | route_2 |
 | Routing | no overflow, no marker | 0 overflow, 0 markers | route_2 |
-| Static IR drop | 3% per rail | - | signoff_1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | - | signoff_1 |
+| Static IR drop | 3% per rail | 1.29% | signoff_1 |
+| Setup at SS in sign-off | 0 ps | -30.0 ps | signoff_1 |
+| Hold at FF in sign-off | 0 ps | +3.9 ps | signoff_1 |
+| Power on the bench workload | - | 103.4 mW (85.3 mW of it the macros' stated figures) | signoff_1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL on slack and electrical, now pending | signoff_1 |
 
 Sign-off
 --------
 
-`signoff run signoff/tuamotu_ct.toml` was started whole on the final
-database of route_2 (run signoff_1), in the functional and shift modes at the
-slow and fast corners. It had not finished when this README was written, so
-signoff/pending and runs/signoff.csv are not written yet, and the block is
-not signed off. Its first checks passed: lock, size, structure, equivalence
-of the final netlist with the synthesized one, macros and LVS (ASAP7 has no
-LVS deck; signoff traces the GDS's metal and vias to the cells' pins).
+`signoff run signoff/tuamotu_ct.toml` ran whole on the final database,
+netlist and GDS of route_2, in the functional and shift modes at the slow,
+typical and fast corners (run signoff_1, layout from the flow at commit
+`8e6ef38`). Its verdict was SIGNOFF FAIL on two checks, which now stand in
+signoff/pending, so the block is not signed off:
 
-The project's own checks run with `make signoff` beside the signoff run,
-each seen to fail once on a bad input: the scan shift simulation through
-every chain of the final netlist, the four-state Icarus run after each
-reset, the SLVT share, the floorplan check on the final database
-(utilization, outline, pin sides and layers, reserved M7 tracks, chains)
-and the clock report (skew and insertion of both clocks). They were running
-on route_2 when this README was written.
+| Open item (signoff/pending) | Figure |
+|---|---|
+| `slack`: setup at SS, functional mode | -30.0 ps, 53 of 10,617 endpoints, 601 ps in all; the drain-group select from the S1 hash register into `core.liveness.group_bits`, captured 68 ps early by the register tree |
+| `electrical`: slew, both modes | 6 pins over 0.32 ns at SS (worst 0.324 ns), 13 at TT, 33 at FF (worst 0.370 ns); no electrical repair runs after routing |
+
+Passed in the same run: lock, placement, size, structure, design, grid,
+crossings (the two resets into their synchronizers), equivalence of the final
+and synthesized netlists, the final netlist against the RTL, parasitics,
+corners, macros, LVS (ASAP7 has no LVS deck: signoff traces the GDS's metal
+and vias to the cells' pins), coverage, routing (no marker, no open or short),
+bench, gate-level simulation, power (103.4 mW), IR drop (1.29% against 3%),
+DRC, exceptions, constrained, clocks, sdc, mutants and goals. Hold is met in
+both modes at every corner (+3.9 ps). Not applicable: frozen, antenna (ASAP7
+has no antenna rules), rebuilt, levels, faults and record (first recording;
+runs/signoff.csv comes from this run). No item is a 'tool:' row.
+
+The project's own checks run with `make signoff` beside the signoff run, each
+seen to fail once on a bad input (run signoff_1):
+
+| Check | Result on route_2 |
+|---|---|
+| Scan shift simulation through all eight chains of the final netlist | pass, 2,580 shift cycles |
+| Four-state Icarus run after each reset | pass, no unknown control output |
+| SLVT share, at most 25% of cells | pass, 2.73% |
+| Floorplan: utilization, outline ratio, pin sides and layers, no wire on every third M7 track, chains | pass |
+| Clock skew and insertion of both clocks (skew 60 ps, insertion 400 ps, crossing 15 ps) | **miss**: `clk` skew 137.3 ps at SS and 83.1 ps at FF; insertion (277.5 ps at most) and the crossing registers' match (0.7 ps) pass |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The constraints set no slew limit on clock paths, so no clock-pin
-slew check is made beyond signoff's own electrical check.
+slew check is made beyond signoff's own (worst clock slew 38 ps).
 
 Status
 ------
@@ -80,8 +100,8 @@ coverage and mutant checks of `signoff` pass in CI), the four-state check,
 scan stitching and the scan shift simulation, and the flow from RTL to GDS,
 with an ECO stage, in `make final`.
 
-Open: the sign-off run's results (above), setup at SS (-30.0 ps in the
-flow after the ECO, on the drain-group select), and these known weaknesses:
+Open: the two items in signoff/pending and the clock skew miss of the
+project's clock report (above), and these known weaknesses:
 
 - The walker's bound can be exceeded after an arc retry at the taken frame
   (Tuamotu-CT design review, F2); the bench case for F1 is not shown to
@@ -97,7 +117,11 @@ flow after the ECO, on the drain-group select), and these known weaknesses:
 - The walker's start set after a core reset is not fixed by the interface,
   and some bench cases assume it.
 - The flow times the functional mode only, so shift-mode hold on the scan
-  inputs gets no repair of its own.
+  inputs gets no repair of its own (signoff found none missing on route_2).
+- The pending macros are clocked 20 ps or more ahead of the registers to
+  help their read paths, which costs their input paths the same; after
+  global routing a chip-enable path missed by 92.8 ps because of it before
+  the ECO.
 - The final revision (admission limits) is not started.
 
 Using it
