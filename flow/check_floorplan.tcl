@@ -66,7 +66,7 @@ set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master isFiller]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr cell_count
 }

@@ -9,9 +9,13 @@ typical and fast corners, in 877 s. It wrote runs/signoff.csv. Its verdict::
     SIGNOFF FAIL tuamotu_ct (not signed off): 26 passed; failed: slack, electrical;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Both failures are now rows of signoff/pending. The same command was run
-again with them listed (run signoff_1b); it had not finished when this record
-was written.
+Both failures are now rows of signoff/pending. The same command run again
+with them listed (run signoff_1b, 887 s, without --record) ended::
+
+    SIGNOFF OPEN tuamotu_ct (not signed off): 27 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures, the record check now passing against runs/signoff.csv.
 
 Checks
 ------
@@ -64,10 +68,9 @@ The project's own checks
 
 ``make signoff-own`` ran on the same build. Its first run stopped at the
 floorplan check, whose wire walk the routed database did not support; the
-check was changed to read the wires from the DEF (commit ``9e50004``), its
-steps from there on were run with the fixed check, and the whole target was
-started again. Results of the first run up to that point, and of the steps
-after it:
+check was changed to read the wires from the DEF (commit ``9e50004``), and
+the whole target was run again (697 s); it ended in error only on the clock
+report's skew miss below, and every bad case failed as it should. Results:
 
 * Scan shift simulation of the final netlist: ``SCAN SHIFT PASS: 8 chains,
   2580 shift cycles``; its bad case (chain 3 broken) fails on chain 3.
@@ -77,7 +80,9 @@ after it:
 * SLVT share of the final netlist: 2.73% of 43,246 cells (limit 25%); its bad
   case fails.
 * Floorplan check on the final database: passes (utilization of the outline
-  51.05%, die 144.720 x 202.608 um, ratio 1.4000, pins on their sides,
+  51.05%; placed cells 53.93% of the free core, 48,555 cells with taps and
+  5,818.7 um2, fill left out of the count and the figure not judged
+  after placement; die 144.720 x 202.608 um, ratio 1.4000, pins on their sides,
   signals on M2 to M7, no signal or supply shape on the 754 reserved M7
   tracks, 8 chains); each of its ten bad cases fails with its own miss.
 * Clock report on the final database (limits: skew 60 ps, insertion 400 ps,
