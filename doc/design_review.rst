@@ -9,7 +9,10 @@ Tuamotu-CT interface or in the documents beside it. Bench runs are named by thei
 ``make model`` and both pass. The floorplan and placement runs are ``make place
 check-floorplan``; the first full pass to GDS is run route_2, and its sign-off
 run is signoff_1 (both in the run records), whose results stand in the README
-and in signoff/pending. A run marked planned does not exist yet.
+and in signoff/pending. In that run signoff's gatesim check also ran the
+bench on the synthesized and the final netlist of route_2 and passed, so each
+bench run named below has passed on the layout's netlist too. A run marked
+planned does not exist yet.
 
 First review
 ------------

@@ -58,7 +58,8 @@ Sign-off
 netlist and GDS of route_2, in the functional and shift modes at the slow,
 typical and fast corners (run signoff_1, layout from the flow at commit
 `8e6ef38`). Its verdict was SIGNOFF FAIL on two checks, which now stand in
-signoff/pending, so the block is not signed off:
+signoff/pending; run again with them listed (signoff_1b) it ends SIGNOFF
+OPEN, with 27 checks passed. The block is not signed off:
 
 | Open item (signoff/pending) | Figure |
 |---|---|
