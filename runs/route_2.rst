@@ -180,3 +180,32 @@ stage's check_antennas reads the routed wires. The layout picture is
 
 These are the flow's own figures (OpenROAD, the flow's constraints). The
 sign-off figures of this layout are those of run signoff_1.
+
+Worst hold paths in sign-off
+----------------------------
+
+From signoff_1's reports at FF (functional mode; the shift mode gives the
+same two)::
+
+    core.liveness.stamp[25]$_DFF_P_/CLK                          211.1  (clock arrival)
+    core.decide.s5_generation[5]$_DFFE_PP_/SI                    261.1
+    core.decide.s5_generation[5]$_DFFE_PP_/CLK                   263.9  (clock arrival)
+    slack (MET)                                                    3.9
+
+    regs.answer_rdata[4]$_SDFFCE_PN0P_/CLK (clk)                 190.1  (clock arrival)
+    hold11995/Y (BUFx2_ASAP7_75t_L, ECO hold buffer)             236.7
+    axil.axil_rdata[4]$_DFFE_PP_/D (axi_clk)                     250.0
+    axil.axil_rdata[4]$_DFFE_PP_/CLK                             209.4  (clock arrival, five root delay buffers on axi_clk)
+    inter-clock uncertainty                                       28.0
+    slack (MET)                                                    6.9
+
+How the databases were made
+---------------------------
+
+The kept placement was made in a scratch build folder by the committed
+scripts at the same settings and thread count (placement_3), and its
+databases were copied into build/flow, where the stage stamps match their
+inputs; a comment-only change to flow/regions.tcl after that was not rerun.
+The clock tree, global and detailed routing, the ECO (second run) and
+finish ran with ``make final`` in build/flow. A clean rebuild with ``make
+signoff`` from a fresh checkout has not been run.
