@@ -205,7 +205,8 @@ How the databases were made
 The kept placement was made in a scratch build folder by the committed
 scripts at the same settings and thread count (placement_3), and its
 databases were copied into build/flow, where the stage stamps match their
-inputs; a comment-only change to flow/regions.tcl after that was not rerun.
+inputs; a later change to flow/regions.tcl, to comments and to the region
+procedure that the flow does not call, was not rerun.
 The clock tree, global and detailed routing, the ECO (second run) and
 finish ran with ``make final`` in build/flow. A clean rebuild with ``make
 signoff`` from a fresh checkout has not been run.
