@@ -123,6 +123,9 @@ project's clock report (above), and these known weaknesses:
   help their read paths, which costs their input paths the same; after
   global routing a chip-enable path missed by 92.8 ps because of it before
   the ECO.
+- `make signoff` has not been run from a clean checkout: the signoff run
+  and `make signoff-own` ran on the build of route_2, whose placement was
+  made by the same scripts in a scratch build folder and copied in.
 - The final revision (admission limits) is not started.
 
 Using it
