@@ -28,7 +28,7 @@ B := $(FLOW_BUILD)
 SYNTH_NETLIST := $(B)/synth/$(DESIGN).v
 export NETLIST ?= $(SYNTH_NETLIST)
 export SDC ?= constraints/$(DESIGN)_func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 OPENROAD := openroad -exit -no_init
 
 COMMON := flow/common.tcl
@@ -219,23 +219,38 @@ check-flow-bad: $(B)/pdn.odb
 	done; \
 	echo "global placement stopped on each of $(BAD_CONSTRAINTS)"
 
-# Sign-off: the whole signoff run on the final database and the project's own
-# checks on the same build. It takes hours and runs outside CI. Both halves
-# run even when the other fails (make -k); SIGNOFF_ARGS may add --record.
+# Sign-off of both levels. The two layouts are built side by side, and the
+# final revision's checks follow, since its [frozen] start is the base's final
+# database. Each level runs the whole signoff run, the project's own checks and
+# the hand-off views; every part runs even when another fails (make -k), and
+# SIGNOFF_ARGS may add --record. It takes hours and runs outside CI.
 SIGNOFF_THREADS ?= $(ROUTE_THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff-run signoff-own
-signoff: $(B)/final.odb $(B)/final.v
+SIGNOFF_OUT ?= build/signoff/full
+REVISION ?= base
+.PHONY: signoff-level signoff-run signoff-own check-frozen check-frozen-bad
+signoff:
+	@status=0; \
+	$(MAKE) -k -j2 signoff-level final-final || status=1; \
+	$(MAKE) -k final-signoff-level || status=1; \
+	exit $$status
+
+signoff-level: $(B)/final.odb $(B)/final.v
 	$(MAKE) -k -j3 signoff-run signoff-own views
 
 signoff-run: $(B)/final.odb $(B)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
+# Icarus does not compile the final revision's RTL (a loop index into a packed
+# array inside always_ff, in ct_groups and ct_regs), so its four-state run
+# covers the base alone.
 signoff-own: $(B)/final.odb $(B)/final.v
-	scripts/scan_shift.sh
-	scripts/scan_shift.sh --bad
+	scripts/scan_shift.sh --netlist $(B)/final.v
+	scripts/scan_shift.sh --netlist $(B)/final.v --bad
+ifeq ($(REVISION),base)
 	scripts/xstate.sh
 	scripts/xstate.sh --bad
+endif
 	tclsh flow/vt_share.tcl $(B)/final.v 25
 	@tclsh flow/vt_share.tcl tests/cases/vt_share_slvt_heavy.v 25 > $(B)/logs/vt_share_bad.log 2>&1 \
 	  && { echo "the SLVT check passed its bad case"; exit 1; } || echo "the SLVT check failed its bad case"
@@ -243,6 +258,9 @@ signoff-own: $(B)/final.odb $(B)/final.v
 	$(MAKE) check-floorplan-bad
 	$(MAKE) pin-order-bad
 	$(MAKE) clock-report clock-report-bad
+ifeq ($(REVISION),final)
+	$(MAKE) check-frozen check-frozen-bad
+endif
 
 include flow/views.mk
 include eco/final.mk

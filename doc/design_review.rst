@@ -433,3 +433,14 @@ placement only (run final_placement_1).
        again). The same run also closes a group of 512 expired entries to
        start the walker, crosses its pass with SYNs into those sets four
        times, and checks each count after the pass.
+   * - A5
+     - The register read select grows by 64 words (the ``LIMITn`` words and
+       their counts), and the path from the AXI slave's address register on
+       ``axi_clk`` through it into ``regs.answer_rdata`` missed setup at SS
+       by 29.7 ps at 14 endpoints after routing (final_route_1).
+     - medium
+     - Fixed. The core registers the request toggle and address first and
+       serves the access one ``clk`` cycle later (Tuamotu-CT final revision,
+       section Register access), so the select starts on ``clk``.
+     - ``+test=registers`` and every other bench run on the final revision,
+       and the layout's setup at SS in the next run.

@@ -161,6 +161,21 @@ The walker's removals go through the same change registers at an edge that
 ends no S4, one or two edges after the walker's write. Each counter therefore
 takes one rise and at most four falls in a cycle.
 
+Register access
+---------------
+
+The final revision registers the AXI slave's request toggle and address in the
+``clk`` domain before it decodes them, so each access is served one ``clk``
+cycle later than in the base. The read select now spans the 32 ``LIMITn``
+words with their counts, and from the address register on ``axi_clk`` through
+that select into ``regs.answer_rdata`` the path missed setup at SS by 29.7 ps
+in the first layout (run record final_route_1). With the register it starts on
+``clk`` and holds only the select. The slave changes the address only at the
+edge where it flips the toggle, and holds both until the answer comes back, so
+the two registers always show one access. Software sees only the longer
+response time. The order of accesses, the responses and the reset rules are
+those of the base.
+
 Sign-off
 --------
 

@@ -30,10 +30,42 @@ $(FINAL_BUILD)/design.json: $(FINAL_BUILD)/stamps/sources
 # outline, pins and power grid come out as the base's.
 FINAL_FLOW := $(FINAL_BUILD)/flow
 FINAL_DIE_WIDTH := 144.720
+# Hold margin of the tree and global-route repairs. final_route_1 repaired
+# hold to 10 ps at global route and read -3.4 ps at FF after extraction, on a
+# crossing path from regs.answer_rdata into axil.axil_rdata: 13.4 ps lost
+# between the estimate and extraction, so the final revision keeps 20 ps.
+FINAL_HOLD_MARGIN := 20
+# Detailed routing threads of the final revision, pinned so that its runs
+# repeat; 8 leave cores to the base's layout when both run side by side.
+FINAL_ROUTE_THREADS := 8
 
 $(FINAL_BUILD)/rtl_files.txt: $(FINAL_BUILD)/design.json
 	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
 final-%: $(FINAL_BUILD)/rtl_files.txt
 	$(MAKE) $* FLOW_BUILD=$(FINAL_FLOW) NETLIST=$(FINAL_FLOW)/synth/$(DESIGN).v SYNTH_RTL_LIST=$(FINAL_BUILD)/rtl_files.txt DIE_WIDTH=$(FINAL_DIE_WIDTH) \
+	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
+	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
+
+# The final revision keeps the base's die, core, rows, pins and power grid,
+# compared on both final databases
+FROZEN_BASE_DB ?= build/flow/final.odb
+FROZEN_DB ?= $(FINAL_FLOW)/final.odb
+FROZEN_INPUTS = FROZEN_BASE_DB=$(FROZEN_BASE_DB) FROZEN_DB=$(FROZEN_DB)
+FROZEN_CASE := tests/cases/frozen_bad.tcl
+FROZEN_FAULTS := die core rows pin_move pin_layer pin_type pin_missing pin_extra supply
+check-frozen:
+	@mkdir -p $(B)/reports
+	$(FROZEN_INPUTS) $(OPENROAD) flow/check_frozen.tcl 2>&1 | tee $(B)/reports/check_frozen.rpt
+
+# The check must fail on each fault that the bad case puts into the final revision
+check-frozen-bad:
+	@mkdir -p $(B)/logs
+	@for fault in $(FROZEN_FAULTS); do \
+	  log=$(B)/logs/check_frozen_bad_$$fault.log; \
+	  $(FROZEN_INPUTS) FROZEN_CHANGE=$(FROZEN_CASE) CHECK_FAULT=$$fault \
+	    $(OPENROAD) flow/check_frozen.tcl > $$log 2>&1 && { echo "$$fault: the check passed"; exit 1; }; \
+	  grep -m 1 "^MISS $$fault:" $$log || { echo "$$fault: the check failed without a $$fault miss"; tail -5 $$log; exit 1; }; \
+	done; \
+	echo "the check failed each fault of $(FROZEN_CASE)"

@@ -240,7 +240,30 @@
 +endmodule
 --- a/rtl/ct_regs.sv
 +++ b/rtl/ct_regs.sv
-@@ -29,12 +29,14 @@
+@@ -1,12 +1,15 @@
+ // Registers, counters and the core side of register access
+ //
+-// The AXI slave holds one access at a time behind a request toggle, and we
+-// serve it at the first edge where that toggle differs from our answer toggle
+-// by copying the toggle back with the read data (for a COMMIT write, on
+-// commit_done). While the core is in reset or clearing, or the AXI side is in
+-// reset, the answer toggle just follows the request toggle, so a toggle left
+-// over from a reset of one domain never looks like a new access. An access met
+-// in that state has no effect and is answered SLVERR.
++// The AXI slave holds one access at a time behind a request toggle. The
++// toggle and the address are registered in this domain first, and the access
++// is served at the first edge where the registered toggle differs from the
++// answer toggle, by copying it back with the read data (for a COMMIT write, on
++// commit_done). That register keeps the read select, which spans the 32 limit
++// and count words, off the path that crosses from axi_clk. While the core is
++// in reset or clearing, or the AXI side is in reset, the answer toggle just
++// follows the registered request toggle, so a toggle left over from a reset of
++// one domain never looks like a new access. An access met in that state has no
++// effect and is answered SLVERR.
+ 
+ module ct_regs (
+   input  logic         clk,
+@@ -29,12 +32,14 @@
    output logic [15:0]  cfg_age_tick,
    output logic [6:0]   cfg_timeout,
    output logic         cfg_walk,
@@ -255,7 +278,7 @@
    input  logic [3:0]   credits,
    input  logic [3:0]   inserts_queued,
    input  logic [3:0]   decisions_queued,
-@@ -50,7 +52,7 @@
+@@ -50,7 +55,7 @@
    input  logic         event_retry
  );
  
@@ -264,7 +287,7 @@
    localparam int COUNTERS = 11;
  
    localparam logic [11:0] ADDRESS_ID = 12'h000;
-@@ -63,6 +65,7 @@
+@@ -63,6 +68,7 @@
    localparam logic [11:0] ADDRESS_STAGE0 = 12'h040;
    localparam logic [11:0] ADDRESS_COMMIT = 12'h064;
    localparam logic [11:0] ADDRESS_COUNTER0 = 12'h080;
@@ -272,7 +295,14 @@
  
    logic        axi_reset_seen;
    logic        port_open;
-@@ -78,10 +81,12 @@
+@@ -73,15 +79,19 @@
+   logic        commit_answer_due;
+   logic        answer_now;
+   logic [11:0] address;
++  logic        request_toggle_seen;
++  logic [11:2] request_address_seen;
+   logic [31:0] read_data;
+ 
    logic [3:0]          key_hit;
    logic [8:0]          stage_hit;
    logic [COUNTERS-1:0] counter_hit;
@@ -285,7 +315,27 @@
    logic                control_select;
    logic                age_tick_select;
    logic                timeout_select;
-@@ -118,18 +123,20 @@
+@@ -103,9 +113,16 @@
+   assign core_busy = core_reset | clearing;
+   assign port_open = !core_busy & !axi_reset_seen;
+ 
+-  // access decode
+-  assign address = {request_address, 2'b00};
+-  assign access = port_open & (request_toggle ^ answer_toggle) & !commit_valid;
++  // access decode. The slave changes the address only at the edge where it
++  // flips the toggle and holds both until answered, so the two registers
++  // always show one access.
++  always_ff @(posedge clk) begin
++    request_toggle_seen <= request_toggle;
++    request_address_seen <= request_address;
++  end
++
++  assign address = {request_address_seen, 2'b00};
++  assign access = port_open & (request_toggle_seen ^ answer_toggle) & !commit_valid;
+   assign access_write = access & request_write;
+   assign commit_start = access_write & address == ADDRESS_COMMIT;
+   assign commit_finish = commit_valid & commit_done;
+@@ -118,18 +135,20 @@
        stage_hit[i] = address == ADDRESS_STAGE0 + 12'(4 * i);
      for (int i = 0; i < COUNTERS; i++)
        counter_hit[i] = address == ADDRESS_COUNTER0 + 12'(4 * i);
@@ -308,7 +358,7 @@
    always_comb begin
      case (address)
        ADDRESS_ID:       read_data = ID_VALUE;
-@@ -150,6 +157,9 @@
+@@ -150,12 +169,15 @@
      for (int i = 0; i < COUNTERS; i++)
        if (counter_hit[i])
          read_data = counter[i];
@@ -318,7 +368,14 @@
    end
  
    // answer to the AXI side
-@@ -247,6 +257,18 @@
+   always_ff @(posedge clk)
+     if (!port_open | answer_now) begin
+-      answer_toggle <= request_toggle;
++      answer_toggle <= request_toggle_seen;
+       answer_error <= !port_open;
+       answer_rdata <= port_open ? read_data : '0;
+     end
+@@ -247,6 +269,18 @@
          cfg_timeout <= request_wdata[6:0];
      end
  
