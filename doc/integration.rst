@@ -253,13 +253,13 @@ the final lengths.
 Hand-off views
 --------------
 
-``make views`` builds every view of a revision from its final database and
-GDS, in about 12 minutes on two threads. For the base it reads
-``build/flow/final.odb`` and writes to ``build/flow/views/``. The final
-revision's views come from the same rules, run with ``FLOW_BUILD`` set to that
-revision's build folder and ``VIEWS_NAME=tuamotu_ct_final``, or with
-``VIEWS_DB`` (the database) and ``VIEWS`` (the output folder) set directly. The
-files are named after the revision (``NAME`` below).
+``make views`` builds every view of the base from its final database and
+GDS, in about 12 minutes on two threads. It reads ``build/flow/final.odb`` and
+writes to ``build/flow/views/``. ``make final-views`` builds the final
+revision's views from ``build/final/flow/final.odb`` into
+``build/final/flow/views/``, and ``make signoff`` builds both. The files of
+both revisions are named after the cell, ``tuamotu_ct`` (``NAME`` below), and
+are told apart by their folder.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,9 @@ The SRAM macros have no layout in the kit, so they are empty cells in the GDS,
 and the chip's GDS must be merged with the macros' own layouts. The
 netlist leaves out taps and fill, which are physical cells only.
 
-The base's pin order file, LEF and three Liberty files are also kept in the
-repository under ``views/tuamotu_ct/``. Sign-off's rebuilt check holds them
+The pin order file, LEF and three Liberty files of each revision are also
+kept in the repository, the base's under ``views/tuamotu_ct/`` and the final
+revision's under ``views/tuamotu_ct_final/``. Sign-off's rebuilt check holds them
 equal to the ones just built (the Liberty figures within 1% or 0.5 ps), so a
 change to the layout that moves a pin or the abstract shows there. The
 generator writes no date or path into these files, and two builds from one

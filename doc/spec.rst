@@ -1255,3 +1255,34 @@ has 57 ps of slack, the same path from the ring macros 135 ps, and the
 registered OR of the flags 32 ps. The base's S3 path into the liveness register
 had 259 ps at that point and 6.1 ps after placement, so the group check is
 expected to need timing work in placement.
+
+Verification of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's bench runs the base's cases on the patched RTL and the
+admission-limit cases. Three cases were added for mutants that survived it.
+
+* ``+test=registers`` writes every writable register with a random value in
+  address order and again in reverse, and reads all of them back after each
+  pass, so a write that also lands in another register shows (a ``LIMITn``
+  write at 0x140 to 0x160 reaching a ``STAGEn`` word, for example).
+* ``+test=limits`` uses one arc of eight points, each in a group of its own,
+  and closes the groups one at a time, so that every point, the eighth too,
+  must be skipped when its group is over.
+* ``+test=capacity`` fills all 32 groups, with 8 entries in a group whose
+  number has an even count of ones and 4 in the others, and reads every count
+  after each step, so a count given to a group whose number differs in one bit
+  shows.
+
+The two survivors of the base survive here too, for the reasons given in
+section Verification notes. A stray write that lands in ``CONTROL`` or
+``TIMEOUT`` can still match the value there by chance, about half the time for
+the one bit of ``CONTROL``.
+
+The core's register of the request toggle (Tuamotu-CT final revision, section
+Register access) needs the port closed for one ``clk`` edge more than the base
+after an AXI reset. With a synchronized AXI reset of a single ``axi_clk``
+cycle, a trial outside the bench saw the core serve the request from before
+the reset once more. The minimum AXI reset of four ``axi_clk`` cycles leaves
+the request toggle at zero long before the port opens, and no bench case goes
+below it.

@@ -74,10 +74,15 @@
        "commit": test_commit();
        "backpressure": test_backpressure();
        "credits": test_credits();
-@@ -2913,6 +2927,13 @@
+@@ -2912,7 +2926,17 @@
+       "reset_core": test_reset_core();
        "reset_axi": test_reset_axi();
        "reset_both": test_reset_both();
-       "registers": test_registers();
+-      "registers": test_registers();
++      "registers": begin
++        test_registers();
++        registers_apart();
++      end
 +      "resets": begin
 +        test_reset_core();
 +        test_reset_axi();
@@ -90,7 +95,7 @@
      wait_idle();
 --- /dev/null
 +++ b/tb/ct_limits_tests.svh
-@@ -0,0 +1,848 @@
+@@ -0,0 +1,975 @@
 +  // Admission limits of the final revision
 +
 +  localparam int GROUPS_EXACT = 0;
@@ -322,6 +327,29 @@
 +
 +  task automatic reset_limits();
 +    for (int g = 0; g < GROUPS; g++) if (model.current_limit(g) != NO_LIMIT) write_limit(g, NO_LIMIT);
++  endtask
++
++  // Every writable register is given a value of its own, in address order and then in reverse, and
++  // read back after each pass, so a write that also lands on another register shows.
++  task automatic registers_apart();
++    bit [11:0] addresses[$];
++    start_block();
++    addresses = '{REG_CONTROL, REG_KEY0, REG_KEY0 + 12'd4, REG_KEY0 + 12'd8, REG_KEY0 + 12'd12, REG_KEY4, REG_AGE_TICK,
++                  REG_TIMEOUT};
++    for (int i = 0; i < 9; i++) addresses.push_back(REG_STAGE0 + 12'(4 * i));
++    for (int i = 0; i < COUNTERS; i++) addresses.push_back(counter_address(i));
++    for (int g = 0; g < GROUPS; g++) addresses.push_back(limit_address(g));
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int i = 0; i < addresses.size(); i++) begin
++        limit_write(addresses[(pass == 0) ? i : addresses.size() - 1 - i], $urandom());
++      end
++      foreach (addresses[i]) begin
++        limit_expect(addresses[i], model.read_register(addresses[i]),
++                     $sformatf("every register written %s", (pass == 0) ? "upwards" : "downwards"));
++      end
++    end
++    $display("registers apart: %0d registers written and read back in both orders", addresses.size());
++    reset_limits();
 +  endtask
 +
 +  // Back-to-back lookups in one group at limit - 1 and at the limit, on one set and on two. The arc
@@ -646,9 +674,67 @@
 +    check_counters_at_rest(1'b1);
 +  endtask
 +
++  // An arc of eight used points, each in a group of its own, with the fallback in a ninth. A SYN
++  // aimed just below point p takes point p while its group is open, and the next point, or the
++  // fallback after point 7, while it is closed. Then the groups close in point order under SYNs
++  // aimed below point 0, which move on to each later point and at last to the fallback.
++  task automatic points_past_closed_groups();
++    bit [7:0] arc = 8'($urandom_range(0, 254));
++    int groups[$];
++    bit [9:0] backends[$];
++    bit [15:0] offsets[$];
++    bit [9:0] fallback;
++    bit [103:0] flows[$];
++    bit [15:0] tag;
++    start_block();
++    limit_program_key(random_key());
++    pick_groups(9, groups);
++    for (int p = 0; p < 8; p++) begin
++      backends.push_back(any_backend_in(groups[p]));
++      offsets.push_back(16'(16'h1000 * (p + 1)));
++    end
++    fallback = any_backend_in(groups[8]);
++    limit_commit(arc, points_arc(arc, offsets, backends, fallback, 6'd5));
++
++    // each point first by position, open and then closed
++    for (int p = 0; p < 8; p++) begin
++      bit [15:0] below = 16'(16'h1000 * p + 16'($urandom_range(16'h0100, 16'h0E00)));
++      for (int closed = 0; closed < 2; closed++) begin
++        if (closed == 1) write_limit(groups[p], 10'd0);
++        flows.push_back(aimed_tuple(arc, below, empty_set()));
++        send_miss(flows[flows.size() - 1]);
++        tag = next_tag;
++        wait_idle();
++        if (closed == 0) expect_backend(tag, SYN_POINT, backends[p], $sformatf("SYN below point %0d", p));
++        else if (p < 7) expect_backend(tag, SYN_POINT, backends[p + 1], $sformatf("SYN below point %0d, its group closed", p));
++        else expect_backend(tag, SYN_FALLBACK, fallback, "SYN below point 7, its group closed");
++      end
++      write_limit(groups[p], NO_LIMIT);
++    end
++
++    // the groups close in point order
++    for (int p = 0; p < 8; p++) begin
++      write_limit(groups[p], 10'd0);
++      flows.push_back(aimed_tuple(arc, 16'h0400, empty_set()));
++      send_miss(flows[flows.size() - 1]);
++      tag = next_tag;
++      wait_idle();
++      if (p < 7) expect_backend(tag, SYN_POINT, backends[p + 1], $sformatf("SYN below point 0, groups of points 0 to %0d closed", p));
++      else expect_backend(tag, SYN_FALLBACK, fallback, "SYN below point 0, every point's group closed");
++    end
++    $display("points past closed groups: %0d SYNs, %0d sent past the base's pick by a limit", flows.size(),
++             model.limit_skips);
++    reset_limits();
++    foreach (flows[i]) send_return(flows[i], ACK_MATCH);
++    wait_idle();
++    check_groups_at_rest(GROUPS_EXACT, "after the points past closed groups");
++    check_counters_at_rest(1'b1);
++  endtask
++
 +  task automatic test_limits();
 +    limited_workload();
 +    limit_storm();
++    points_past_closed_groups();
 +  endtask
 +
 +  // A full table in two groups with no limit written, then 2,048 entries in one group. Every flow
@@ -933,9 +1019,55 @@
 +    check_counters_at_rest(1'b1);
 +  endtask
 +
++  // Entries of every group in every way: eight in each group whose number has an even count of
++  // ones and four in each other group, so that two groups whose numbers differ in one bit never
++  // hold the same count. Four arcs of eight points name the 32 groups. The entries of the even
++  // groups are retired first, and every count is read after each step.
++  task automatic every_group_counted();
++    bit [7:0] first_arc = 8'($urandom_range(0, 63));
++    bit [8:0] base_set = 9'($urandom());
++    bit [103:0] flows[$];
++    int flow_groups[$];
++    int set_count = 0;
++    start_block();
++    limit_program_key(random_key());
++    for (int a = 0; a < 4; a++) begin
++      bit [7:0] arc = first_arc + 8'(64 * a);
++      bit [15:0] offsets[$];
++      bit [9:0] backends[$];
++      for (int p = 0; p < 8; p++) begin
++        offsets.push_back(16'(16'h1000 * (p + 1)));
++        backends.push_back(any_backend_in(8 * a + p));
++      end
++      limit_commit(arc, points_arc(arc, offsets, backends, any_backend_in(8 * a + 7), 6'(a + 1)));
++    end
++    for (int g = 0; g < GROUPS; g++) begin
++      int sets = ($countones(5'(g)) % 2 == 0) ? 2 : 1;
++      for (int s = 0; s < sets; s++) begin
++        for (int w = 0; w < WAYS; w++) begin
++          flows.push_back(aimed_tuple(first_arc + 8'(64 * (g / 8)), 16'(16'h1000 * (g % 8) + 16'($urandom_range(16'h0100, 16'h0E00))),
++                                      base_set + 9'(set_count)));
++          flow_groups.push_back(g);
++          send_miss(flows[flows.size() - 1], SYN_POINT);
++        end
++        set_count++;
++      end
++    end
++    wait_idle();
++    check_groups_at_rest(GROUPS_EXACT, "entries in every group");
++    for (int odd = 0; odd < 2; odd++) begin
++      foreach (flows[i]) if ($countones(5'(flow_groups[i])) % 2 == odd) send_return(flows[i], ACK_MATCH);
++      wait_idle();
++      check_groups_at_rest(GROUPS_EXACT, (odd == 0) ? "even groups retired" : "every group retired");
++    end
++    $display("every group counted: %0d entries in %0d sets, retired in two steps", flows.size(), set_count);
++    check_counters_at_rest(1'b1);
++  endtask
++
 +  task automatic test_capacity();
 +    full_table_groups();
 +    flood_full_sets();
 +    reopen_without_walk();
 +    walker_meets_lookups();
++    every_group_counted();
 +  endtask
