@@ -35,6 +35,13 @@ FINAL_DIE_WIDTH := 144.720
 # crossing path from regs.answer_rdata into axil.axil_rdata: 13.4 ps lost
 # between the estimate and extraction, so the final revision keeps 20 ps.
 FINAL_HOLD_MARGIN := 20
+# Useful skew. At global route in final_route_2 both failing classes were
+# captured about 60 ps before their launch: the group flags into
+# core.decide.s4_point_eligible (-23.3 ps), whose S4 paths have 167 ps to
+# spare, and the read select into regs.answer_rdata, whose path into the AXI
+# slave has over 400 ps. Their clocks are delayed by three buffers a leaf.
+FINAL_SKEW_REGISTERS := core.decide.s4_point_eligible* regs.answer_rdata*
+FINAL_SKEW_BUFFERS := 3
 # Detailed routing threads of the final revision, pinned so that its runs
 # repeat; 8 leave cores to the base's layout when both run side by side.
 FINAL_ROUTE_THREADS := 8
@@ -45,6 +52,7 @@ $(FINAL_BUILD)/rtl_files.txt: $(FINAL_BUILD)/design.json
 final-%: $(FINAL_BUILD)/rtl_files.txt
 	$(MAKE) $* FLOW_BUILD=$(FINAL_FLOW) NETLIST=$(FINAL_FLOW)/synth/$(DESIGN).v SYNTH_RTL_LIST=$(FINAL_BUILD)/rtl_files.txt DIE_WIDTH=$(FINAL_DIE_WIDTH) \
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
+	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 

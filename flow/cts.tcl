@@ -219,22 +219,29 @@ set axi_root [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction
 delay_branch axi_clk_root axi_clk [dict get $crossing axi_clk] clk [dict get $crossing clk] $axi_root
 close $balance_report
 
-# Useful skew at the drain-group registers
+# Useful skew
 # In a free placement the drain bits spread along the pending-table channels,
 # and the group select into core.liveness.group_bits misses by about 90 ps
 # with ideal clocks (run record placement_3), while the S4 logic that these
-# registers feed has slack to spare. Their clock is delayed by a chain of
-# USEFUL_SKEW_BUFFERS buffers on each leaf net that feeds them, built here
+# registers feed has slack to spare. USEFUL_SKEW_REGISTERS lists the name
+# patterns of such registers, and each leaf net that feeds them gets a chain
+# of USEFUL_SKEW_BUFFERS buffers in front of their clock pins, built here
 # ahead of timing repair, which then sees the skew.
-set skew_pattern [env_or_default USEFUL_SKEW_REGISTERS core.liveness.group_bits*]
+set skew_patterns [env_or_default USEFUL_SKEW_REGISTERS core.liveness.group_bits*]
 set skew_buffers [env_or_default USEFUL_SKEW_BUFFERS 0]
+proc skewed_register {name} {
+  foreach pattern $::skew_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 if {$skew_buffers > 0} {
   set by_net [dict create]
   foreach inst [$block getInsts] {
-    if {![string match $skew_pattern [$inst getName]]} continue
+    if {![skewed_register [$inst getName]]} continue
     dict lappend by_net [[[$inst findITerm CLK] getNet] getName] "[$inst getName]/CLK"
   }
-  if {![dict size $by_net]} { error "no register matches $skew_pattern" }
+  if {![dict size $by_net]} { error "no register matches $skew_patterns" }
   set chain 0
   dict for {net pins} $by_net {
     set load_pins {}
@@ -249,14 +256,17 @@ if {$skew_buffers > 0} {
   }
   estimate_parasitics -placement
   set latencies [::clock_arrival::latencies]
-  set skewed {}
-  foreach inst [$block getInsts] {
-    if {[string match $skew_pattern [$inst getName]]} { lappend skewed [$inst getName] }
+  foreach pattern $skew_patterns {
+    set skewed {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} { lappend skewed [$inst getName] }
+    }
+    if {![llength $skewed]} { error "no register matches $pattern" }
+    set line [format "useful skew: %d buffers a leaf; %d registers %s at %.1f ps against %.1f ps at the slow corner" \
+      $skew_buffers [llength $skewed] $pattern [mean_insertion $latencies clk $skewed slow] \
+      [mean_insertion $latencies clk $ungated slow]]
+    puts $line
   }
-  set line [format "useful skew: %d leaf nets, %d buffers each; %s at %.1f ps against %.1f ps at the slow corner" \
-    $chain $skew_buffers $skew_pattern [mean_insertion $latencies clk $skewed slow] \
-    [mean_insertion $latencies clk $ungated slow]]
-  puts $line
 }
 
 # Timing with the built tree
