@@ -169,7 +169,8 @@ $(B)/reports/final_layout.png: $(B)/final.def flow/picture_final.py
 	PICTURE_DEF=$(B)/final.def PICTURE_PNG=$@ klayout -zz -r flow/picture_final.py > $(B)/logs/final_picture.log 2>&1
 
 # Clock report on the final database; the bad cases must fail it on a
-# skew limit that no tree meets and on a SPEF without nets
+# skew limit that no tree meets, on a SPEF without nets and on a useful-skew
+# pattern that matches no register
 clock-report: $(B)/final.odb
 	$(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(B)/logs/clock_report.log
 
@@ -182,6 +183,10 @@ clock-report-bad: $(B)/final.odb
 	CLOCK_SPEF=tests/cases/clock_spef_bare.spef CLOCK_REPORT_NAME=clock_report_bare $(OPENROAD) flow/clock_report.tcl > $$log 2>&1 && { echo "the clock report passed without parasitics"; exit 1; }; \
 	grep -m 1 "^MISS parasitics:" $$log || { echo "the clock report failed without a parasitics miss"; tail -5 $$log; exit 1; }; \
 	echo "the clock report failed on a SPEF without nets"
+	@log=$(B)/logs/clock_report_unmatched.log; \
+	USEFUL_SKEW_BUFFERS=1 USEFUL_SKEW_REGISTERS=no_such_register* CLOCK_REPORT_NAME=clock_report_unmatched $(OPENROAD) flow/clock_report.tcl > $$log 2>&1 && { echo "the clock report passed a skew pattern that matches nothing"; exit 1; }; \
+	grep -m 1 "^MISS skewed:" $$log || { echo "the clock report failed without a skewed miss"; tail -5 $$log; exit 1; }; \
+	echo "the clock report failed on a skew pattern that matches nothing"
 
 # Checks
 early: $(B)/place.odb

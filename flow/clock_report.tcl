@@ -60,6 +60,20 @@ proc miss {key text} {
 
 set block [ord::get_db_block]
 
+# Registers that the tree stage delays on purpose (USEFUL_SKEW_REGISTERS)
+# are left out of skew, insertion and the crossing means, and are listed on
+# their own below.
+set skew_patterns {}
+if {[env_or_default USEFUL_SKEW_BUFFERS 0] > 0} {
+  set skew_patterns [env_or_default USEFUL_SKEW_REGISTERS ""]
+}
+proc skewed_register {name} {
+  foreach pattern $::skew_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # Annotation
 # A net with loads and no parasitics would be timed without its wire, as
 # every net was in the reports of route_4 and signoff_2. Only input ports
@@ -80,7 +94,13 @@ if {$routed || [env_or_default CLOCK_SPEF ""] ne ""} {
 }
 
 set latencies [::clock_arrival::latencies]
-set crossing [crossing_registers]
+set crossing [dict create]
+dict for {clock registers} [crossing_registers] {
+  dict set crossing $clock [lmap register $registers {
+    if {[skewed_register $register]} continue
+    set register
+  }]
+}
 set lines [list "parasitics: $spef" \
   "limits: skew $skew_limit ps, insertion $insertion_limit ps, crossing $crossing_limit ps" "" \
   [format "%-8s %-5s %9s %9s %9s %9s %10s %9s" clock corner registers min mean max skew crossing]]
@@ -92,7 +112,9 @@ foreach clock {clk axi_clk} {
   foreach corner {slow fast} {
     set values {}
     dict for {pin corners} [dict get $latencies $clock] {
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[skewed_register [$inst getName]]} continue
       lappend values [sta::time_sta_ui [dict get $corners $corner]]
     }
     set low [tcl::mathfunc::min {*}$values]
@@ -101,6 +123,7 @@ foreach clock {clk axi_clk} {
     set skew [expr {$high - $low}]
     set crossing_mean [mean_insertion $latencies $clock [dict get $crossing $clock] $corner]
     set crossing_insertion($clock,$corner) $crossing_mean
+    set balanced_mean($clock,$corner) $mean
     lappend lines [format "%-8s %-5s %9d %9.1f %9.1f %9.1f %10.1f %9.1f" \
       $clock $corner [llength $values] $low $mean $high $skew $crossing_mean]
     if {$skew > $skew_limit} { miss skew "$clock at $corner: [format %.1f $skew] ps over $skew_limit" }
@@ -117,6 +140,25 @@ foreach corner {slow fast} {
   if {abs($difference) > $crossing_limit} {
     miss crossing "at $corner the trees differ by [format %.1f $difference] ps at their crossing registers, over $crossing_limit"
   }
+}
+
+# Registers with useful skew, against the mean of the balanced ones
+if {[llength $skew_patterns]} { lappend lines "" }
+foreach pattern $skew_patterns {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend registers [$inst getName] }
+  }
+  if {![llength $registers]} {
+    miss skewed "no register matches $pattern"
+    continue
+  }
+  set line [format "useful skew %-36s %4d registers" $pattern [llength $registers]]
+  foreach corner {slow fast} {
+    set mean [mean_insertion $latencies clk $registers $corner]
+    append line [format ", %s %.1f ps (%+.1f)" $corner $mean [expr {$mean - $balanced_mean(clk,$corner)}]]
+  }
+  lappend lines $line
 }
 
 # SRAM clock pins
