@@ -186,3 +186,14 @@ so it is planned at about 55,000 placed cells, about 62% of the base outline
 rather than the 55% that the outline was sized for. Tuamotu-CT specification,
 section Final revision, gives the estimate, the count by unit and the timing
 of the group check.
+
+The flow gives the final revision useful skew at two groups of registers,
+whose paths in were captured about 60 ps before their launch in the first
+layouts while their paths out have hundreds of ps to spare: the eight point
+eligibility bits of S4 (``core.decide.s4_point_eligible``), fed by the group
+check, and the register answer (``regs.answer_rdata``), fed by the read
+select. The tree stage delays their clocks by three buffers on each leaf that
+feeds them, ahead of timing repair. The project's clock report leaves them out
+of its skew, insertion and crossing figures, whose limits (60, 400 and 15 ps)
+hold for the balanced tree, and lists each group with its offset from the
+mean of the rest.
