@@ -185,7 +185,9 @@ databases. Its first synthesis gives 48,757 cells against the base's 40,062,
 so it is planned at about 55,000 placed cells, about 62% of the base outline
 rather than the 55% that the outline was sized for. Tuamotu-CT specification,
 section Final revision, gives the estimate, the count by unit and the timing
-of the group check.
+of the group check. Since the die is frozen, the project's floorplan check
+judges the final revision's utilization against that planned 62%, two points
+either way, in place of the base's target of 51%.
 
 The flow gives the final revision useful skew at two groups of registers,
 whose paths in were captured about 60 ps before their launch in the first

@@ -35,6 +35,10 @@ FINAL_DIE_WIDTH := 144.720
 # crossing path from regs.answer_rdata into axil.axil_rdata: 13.4 ps lost
 # between the estimate and extraction, so the final revision keeps 20 ps.
 FINAL_HOLD_MARGIN := 20
+# Planned utilization of the base outline by the final revision (Tuamotu-CT
+# specification, section Final revision), which the floorplan check judges
+# in place of the base's target, since the die is frozen
+FINAL_UTILIZATION := 62
 # Useful skew. At global route in final_route_2 both failing classes were
 # captured about 60 ps before their launch: the group flags into
 # core.decide.s4_point_eligible (-23.3 ps), whose S4 paths have 167 ps to
@@ -53,6 +57,7 @@ final-%: $(FINAL_BUILD)/rtl_files.txt
 	$(MAKE) $* FLOW_BUILD=$(FINAL_FLOW) NETLIST=$(FINAL_FLOW)/synth/$(DESIGN).v SYNTH_RTL_LIST=$(FINAL_BUILD)/rtl_files.txt DIE_WIDTH=$(FINAL_DIE_WIDTH) \
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
 	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
+	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 

@@ -76,11 +76,21 @@ if {$property eq "NULL"} {
 } else {
   set netlist_area [$property getValue]
   set target [[odb::dbDoubleProperty_find $block utilization_target] getValue]
+  set above 0.1
+  set below 1.0
+  # A revision laid out in a frozen die takes its utilization from the die,
+  # so it is judged against its own planned figure, two points either way.
+  set fixed_die_target [env_or_default CHECK_FIXED_DIE_TARGET ""]
+  if {$fixed_die_target ne ""} {
+    set target $fixed_die_target
+    set above 2.0
+    set below 2.0
+  }
   set growth [[odb::dbDoubleProperty_find $block placed_growth] getValue]
   set outline_utilization [expr {100 * $netlist_area * $growth / $free_area}]
   puts [format "utilization of the outline by the netlist: %.2f %% (%.1f um2 x %.3f over %.1f um2, target %.1f %%)" \
     $outline_utilization $netlist_area $growth $free_area $target]
-  if {$outline_utilization > $target + 0.1 || $outline_utilization < $target - 1.0} {
+  if {$outline_utilization > $target + $above || $outline_utilization < $target - $below} {
     miss utilization [format "the outline gives %.2f %%, target %.1f %%" $outline_utilization $target]
   }
 
