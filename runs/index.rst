@@ -189,3 +189,33 @@ the stage was not reached.
      - 0
      - 59,476
      - 7,064.0
+   * - final_route_2
+     - final revision (``b5fecb7`` and eco/final/rtl.patch of ``57f70d4``)
+     - global route; detailed routing stopped
+     - -23.3
+     - -150
+     - +16.3
+     - 0
+     - \-
+     - 64,580
+     - 7,483.7
+   * - route_9
+     - commit ``b5fecb7`` (clean clone at ``303e46f``)
+     - final database and GDS, after the threshold-voltage ECO
+     - +1.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 49,188
+     - 5,845.4
+   * - signoff_6
+     - commit ``b5fecb7`` (layout of route_9)
+     - whole signoff run: SIGNOFF PASS
+     - +1.8
+     - 0
+     - +1.5
+     - \-
+     - 0
+     - 43,879 (no taps)
+     - 5,690.6
