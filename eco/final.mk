@@ -53,11 +53,12 @@ FINAL_ROUTE_THREADS := 8
 $(FINAL_BUILD)/rtl_files.txt: $(FINAL_BUILD)/design.json
 	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
+# VIEWS_DB is named, because the base's make exports its own database
 final-%: $(FINAL_BUILD)/rtl_files.txt
 	$(MAKE) $* FLOW_BUILD=$(FINAL_FLOW) NETLIST=$(FINAL_FLOW)/synth/$(DESIGN).v SYNTH_RTL_LIST=$(FINAL_BUILD)/rtl_files.txt DIE_WIDTH=$(FINAL_DIE_WIDTH) \
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
 	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
-	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) \
+	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) VIEWS_DB=$(FINAL_FLOW)/final.odb \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 
