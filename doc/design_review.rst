@@ -442,5 +442,7 @@ placement only (run final_placement_1).
      - Fixed. The core registers the request toggle and address first and
        serves the access one ``clk`` cycle later (Tuamotu-CT final revision,
        section Register access), so the select starts on ``clk``.
-     - ``+test=registers`` and every other bench run on the final revision,
-       and the layout's setup at SS in the next run.
+     - ``+test=registers`` and every other bench run on the final revision.
+       In final_route_2 the read path no longer failed at global route, and
+       with useful skew at ``regs.answer_rdata`` final_route_3 met setup at
+       SS by 13.7 ps in sign-off (final_signoff_1).

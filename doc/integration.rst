@@ -224,7 +224,10 @@ The signed-off base (run signoff_5, on the layout of run route_8) measured
 well under half its share. The hand-off's own IR reports (``make views``)
 give a second figure from the same layout at TT, with the cells at a uniform
 activity of 0.2 transitions a cycle. The sign-off figure is the one that
-counts. The final revision's drop has not been measured yet.
+counts. The final revision's layout (run final_route_3) measured 0.99%
+(6.9 mV) on VDD and 1.28% (8.9 mV) on VSS in its sign-off run
+final_signoff_1, which failed on clock slew, so that figure is not yet a
+signed-off one.
 
 Scan
 ----

@@ -219,3 +219,23 @@ the stage was not reached.
      - 0
      - 43,879 (no taps)
      - 5,690.6
+   * - final_route_3
+     - final revision (``b5fecb7`` and eco/final/rtl.patch of ``57f70d4``)
+     - final database and GDS, after the threshold-voltage ECO
+     - +13.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 64,721
+     - 7,480.1
+   * - final_signoff_1
+     - final revision (layout of final_route_3)
+     - whole signoff run: FAIL on clocks (clock-pin slew 84.5 ps at TT)
+     - +13.7
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 59,412 (no taps)
+     - 7,325.3

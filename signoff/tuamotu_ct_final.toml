@@ -55,3 +55,16 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "the chip may assert and release either reset at any time; each passes through its own domain's two-flop reset_sync, and everything else resets from that output (Tuamotu-CT specification, section Resets)"
+
+# Hand-off views that integration reads first, committed from `make final-views`
+[[rebuilt]]
+committed = "views/tuamotu_ct_final/tuamotu_ct.lef"
+built = "build/final/flow/views/tuamotu_ct.lef"
+
+[[rebuilt]]
+committed = "views/tuamotu_ct_final/tuamotu_ct.pins"
+built = "build/final/flow/views/tuamotu_ct.pins"
+
+[[rebuilt]]
+committed = "views/tuamotu_ct_final/tuamotu_ct_*.lib"
+built = "build/final/flow/views/tuamotu_ct_*.lib"

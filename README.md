@@ -14,67 +14,66 @@ macros, configured over AXI4-Lite.
 
 ![Final layout of run route_8 by unit](runs/images/route_8_units.png)
 
-The picture is the signed-off layout of run route_8 (RTL commit `b5fecb7`),
-drawn by `make units-picture`: the eight pending-table macros in two tiers
-in the east, the ring's three macros in the south-west, 144.72 x 202.608
-um. Registers are coloured by unit and pins by interface. Flattening keeps
-unit names only on registers, so combinational logic, the clock tree and
-repair buffers are grey.
+The picture is the signed-off layout of the base (runs route_8 and route_9,
+which are the same layout; RTL commit `b5fecb7`), drawn by `make
+units-picture`: the eight pending-table macros in two tiers in the east, the
+ring's three macros in the south-west, 144.72 x 202.608 um. Registers are
+coloured by unit and pins by interface. Flattening keeps unit names only on
+registers, so combinational logic, the clock tree and repair buffers are
+grey.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit `b5fecb7`. The one change since the freeze at
-`bf6c448` is the arc-commit rule of design-review finding F2, which the
-review gave as its reason. Coverage of that RTL by the bench is 99.6% of
-lines and 99.6% of branches (signoff's coverage check in signoff_5; `make ci`
-runs it on every landing).
+The base's RTL is frozen at commit `b5fecb7`. The one change since the
+freeze at `bf6c448` is the arc-commit rule of design-review finding F2, which
+the review gave as its reason. Coverage of that RTL by the bench is 99.6% of
+lines and 99.6% of branches (signoff's coverage check in signoff_6; `make ci`
+runs it on every landing). The final revision is that RTL with
+eco/final/rtl.patch.
 
 Targets and results
 -------------------
 
-Figures come from run route_8 and its sign-off signoff_5: `make signoff
-SIGNOFF_ARGS=--record` in a clean clone, on RTL commit `b5fecb7`. The clone
-started with an empty build folder at commit `29f0cc0` (run route_7), whose
-synthesis and placement route_8 kept. route_8 ran the clock tree and
-routing at commit `1b52a8f` and the ECO and sign-off with the ECO script of
-commit `6617f55`, pulled during detailed routing (run records
-runs/route_7.rst and runs/route_8.rst).
+The base's figures come from run route_9 and its sign-off signoff_6: `make
+signoff-level SIGNOFF_ARGS=--record`, the base's half of `make signoff`, in a
+fresh clone with an empty build folder at commit `303e46f`, without a break
+from synthesis to the views (run record runs/route_9.rst). Every stage report
+of route_9 equals route_8's, the run before it, line for line.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, signoff_5 |
-| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, signoff_5 |
-| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, signoff_5 |
-| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | signoff_5 |
-| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | signoff_5 |
-| Slew, capacitance, fanout | kit limits | no pin over | signoff_5 |
-| Utilization at placement | 51% | 50.9% of the outline by the netlist, 50.6% placed | route_7 |
-| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | route_8 |
-| Cells | about 46,000 placed | 39,841 synthesized, 44,980 placed, 49,188 final | route_8 |
-| SLVT share | at most 25% | 6.85% of cells | signoff_5 |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | route_8, signoff_5 |
-| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | signoff_5 |
-| Power on the bench workload | - | 102.3 mW at TT | signoff_5 |
-| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report on route_8 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | signoff_5 |
+| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, signoff_6 |
+| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, signoff_6 |
+| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, signoff_6 |
+| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | signoff_6 |
+| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | signoff_6 |
+| Slew, capacitance, fanout | kit limits | no pin over | signoff_6 |
+| Utilization at placement | 51% | 50.9% of the outline by the netlist, 50.6% placed | route_9 |
+| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | route_9 |
+| Cells | about 46,000 placed | 39,841 synthesized, 44,980 placed, 49,188 final | route_9 |
+| SLVT share | at most 25% | 6.85% of cells | route_9 (project's count) |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | route_9, signoff_6 |
+| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | signoff_6 |
+| Power on the bench workload | - | 102.3 mW at TT | signoff_6 |
+| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report on route_9 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | signoff_6 |
 
 Sign-off
 --------
 
-`make signoff SIGNOFF_ARGS=--record` ran the flow to GDS, the whole
-`signoff run` in the functional and shift modes at SS, TT and FF, the
-project's own checks and the hand-off views (runs route_7 and route_8). Its
-verdict for route_8 is SIGNOFF PASS: lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, power, ir, drc, corners, parasitics, lvs, electrical,
-slack, clocks, constrained, sdc, exceptions and goals passed. Not
-applicable: frozen (the base freezes nothing), antenna (ASAP7 has no
-antenna rules), levels, faults, record (the figures were written, not
-compared) and rebuilt, since the committed views were added after the run.
+`make signoff-level SIGNOFF_ARGS=--record` ran the base's flow to GDS, the
+whole `signoff run` in the functional and shift modes at SS, TT and FF, the
+project's own checks and the hand-off views. Its verdict is SIGNOFF PASS: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power, ir, drc, corners,
+parasitics, lvs, electrical, slack, clocks, constrained, sdc, exceptions,
+rebuilt and goals passed. Not applicable: frozen (the base freezes
+nothing), antenna (ASAP7 has no antenna rules), levels, faults and record
+(the figures were written, equal to signoff_5's, not compared).
 signoff/pending is empty. No item is a 'tool:' row.
 
-What closed the base this time, each in its run record:
+What closed the base, each in its run record:
 
 - The clock report timed no wire: it extracted the database but never read
   the extraction back. With the wires, route_4's skew was 64.6 ps, not
@@ -88,11 +87,12 @@ What closed the base this time, each in its run record:
   beside the reserved M7 tracks (route_6, route_7). The ECO now swaps cells
   between LVT and SLVT only, which keeps every wire: setup went from -18.1 to
   +1.8 ps, with hold kept by undoing swaps and by one leaf buffer in SLVT
-  (route_8).
+  (route_8, repeated in route_9).
 
-The project's own checks, each seen to fail on its bad input:
+The project's own checks, each seen to fail on its bad input, passed in
+route_9's run:
 
-| Check | Result on route_8 |
+| Check | Result on route_9 |
 |---|---|
 | Scan shift simulation through all eight chains of the final netlist | pass, 2,580 shift cycles |
 | Four-state Icarus run after each reset | pass |
@@ -101,52 +101,72 @@ The project's own checks, each seen to fail on its bad input:
 | Pin-order writer of the views refuses a bad pin | pass (two faults refused) |
 | Clock skew, insertion and crossing match (60, 400 and 15 ps), with every net's parasitics | pass: skew 47.5 ps, insertion 357.7 ps at most, crossing 11.9 ps |
 
-In route_8's `make signoff` the clock report's skew bad case ran beside the
-report, both wrote one SPEF file, and the bad case stopped on a SPEF syntax
-error instead of its skew miss, which failed the own-check recipe. Each
-report now has a SPEF of its own, and `make clock-report clock-report-bad`
-on route_8's final database, run after the sign-off at commit `779ecc8`,
-passed the report and failed both bad cases as they must (`MISS skew: clk
-at slow: 47.5 ps over 1` and `MISS parasitics: 45536 drivers have no
-parasitics`).
-
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The constraints set no clock-path slew limit; signoff's own clock
-slew check passed (58.5 ps at most).
+slew check passed.
 
-The hand-off views of route_8 are built by `make views`; the LEF, the pin
+The hand-off views of route_9 are built by `make views`; the LEF, the pin
 order and Liberty at SS, TT and FF are committed in views/tuamotu_ct/ and
-held to the build by signoff's rebuilt check, which passed on route_8's
-build after they were committed (`signoff run --only rebuilt`, 5 of 5
-items).
+held to the build by signoff's rebuilt check, which passed in signoff_6 (5
+of 5 items), so route_9 rebuilt them within its tolerance.
 
 Final revision
 --------------
 
 The admission-limit revision (`tuamotu_ct_final`, doc/final_revision.rst) is
-an ECO of the base: its RTL change is eco/final/rtl.patch, which
-`make final-sources` applies to a copy under build/final, and `make
-final-STAGE` runs any flow stage on it in the base's die. Its specification,
-registers and sign-off configuration (signoff/tuamotu_ct_final.toml, with a
-[frozen] table on the base's final database) are written, and its protocol
-model passes. signoff's lock, design and bench checks pass on it (16 of 16
-bench items, twelve runs) and run in `make ci`. Its first synthesis gave
-48,757 cells and its placement (final_placement_1) 61.8% placed utilization,
-against the 55% that the outline was sized for.
+an ECO of the base: its RTL change is eco/final/rtl.patch, which `make
+final-sources` applies to a copy under build/final, and `make final-STAGE`
+runs any flow stage on it in the base's die. `make signoff` builds both
+layouts side by side and then signs off the final revision against the
+base's final database. signoff's lock, design and bench checks run on it in
+`make ci` (16 of 16 bench items, twelve runs).
 
-The final revision has been laid out once (final_route_1): the base's tree,
-routing and threshold-voltage ECO on its placement, in the base's die. It
-routed with no overflow and no marker at 61.8% placed utilization, and
-misses setup by 29.7 ps at SS at 14 endpoints, all in the register read
-path from the AXI request address into `regs.answer_rdata`, which the 32
-`LIMITn` and 32 count words widen. Hold misses by 3.4 ps at FF on one
-read-data crossing, which the ECO, adding no buffer, leaves. signoff's
-frozen check passed on it against route_8's database (die, pins, pin order,
-outline and the grid's M8 and M9 equal the base's), as did lvs and routing;
-slack failed with the figures above. The other checks have not run on it,
-and its hand-off views are not built.
+Its first layout (final_route_1) missed setup by 29.7 ps in the register
+read path from the AXI request address on `axi_clk` into
+`regs.answer_rdata`. The core now registers the request's toggle and
+address before the read select and answers one `clk` cycle later
+(Tuamotu-CT final revision, section Register access, design-review row A5).
+In final_route_2 (commit `57f70d4`) that path no longer failed, and global
+route read -23.3 ps at the group check into `core.decide.s4_point_eligible`,
+whose registers were clocked about 60 ps before their launch. Commit
+`303e46f` gives them and `regs.answer_rdata` useful skew (three buffers a
+leaf), and final_route_3 reached +4.1 ps at SS and +20.0 ps of hold at FF at
+global route, with no overflow, and +13.7 ps and +8.0 ps after detailed
+routing and the threshold-voltage ECO.
 
-Release 1.0 is not cut: the final revision is not signed off.
+Its sign-off final_signoff_1 (`make final-signoff-level
+SIGNOFF_ARGS=--record` at commit `c0acbe8`, on final_route_3) failed one
+check, clocks: six `axi_clk` register clock pins on one leaf reach 84.5 ps of
+slew at TT against 60, because that leaf's buffer was legalized about 90 um
+of wire from its registers, below the ring macros. The fix belongs in the
+tree stage and needs a new layout from the tree on. The other 28 checks
+passed, and every own check of the final revision passed:
+
+| Target | Limit | Final revision | Run |
+|---|---|---|---|
+| Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | bench, final_signoff_1 |
+| Setup at SS | 0 ps | +13.7 ps | final_signoff_1 |
+| Hold, every corner and both modes | 0 ps | +8.0 ps (FF) | final_signoff_1 |
+| Clock-pin slew at TT | 60 ps | **84.5 ps** at 6 of 5,369 pins | final_signoff_1 |
+| Die, pins, pin order, outline, M8 and M9 equal to the base | equal | equal (signoff's frozen check, and the project's comparison of 565 pins and every supply shape) | final_signoff_1 |
+| Cells | at most 100,000 | 49,126 synthesized, 64,721 final | final_route_3 |
+| Utilization of the outline | about 62% (planned) | 62.2% by the netlist | final_route_3 |
+| SLVT share | at most 25% | 7.73% of cells | final_route_3 (project's count) |
+| Static IR drop | 3% per rail | 0.99% VDD, 1.28% VSS | final_signoff_1 |
+| Power on the bench workload | - | 104.4 mW at TT | final_signoff_1 |
+| Clock skew over balanced `clk` registers (project's limit) | 60 ps | 55.8 ps at SS; two skewed groups at +72.3 and +76.9 ps | clock report on final_route_3 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, clocks | final_signoff_1 |
+
+Its LEF, pin order and Liberty at SS, TT and FF are built by `make
+final-views` and committed in views/tuamotu_ct_final/, with rebuilt entries;
+the pin order and LEF equal the base's byte for byte.
+
+The final revision's mutant check catches 29 of 30 mutants after three new
+bench cases (26 before), and the two survivors are the base's own.
+
+Release 1.0 is not cut: the final revision is not signed off, and release
+needs one `make signoff` for both levels from a clean checkout and `signoff
+run --release` on each.
 
 Status
 ------
@@ -154,24 +174,26 @@ Status
 Closed: the specification and interface, the three protocol models, the
 full-size RTL (frozen), the reference model and the twelve-run testbench,
 the four-state check, scan, the flow from RTL to GDS, the base's sign-off
-(signoff_5, SIGNOFF PASS), the clock tree's skew and crossing, the
-hand-off views of the base, and the final revision's lock, design and bench
-checks (in `make ci`).
+from a clean checkout in one run (route_9, signoff_6), the clock tree's skew
+and crossing, the hand-off views of the base, the final revision's lock,
+design and bench checks (in `make ci`), and the project's comparison of the
+two final databases (die, core, rows, every pin and the supply shapes; seen
+equal on route_8 and final_route_1, and failing on each of nine faults).
 
 Open:
 
-- The base's SIGNOFF PASS comes from a `make signoff` that kept route_7's
-  synthesis and placement and took a pull during detailed routing, and in
-  which the clock report's skew bad case failed for the wrong reason
-  (above). One uninterrupted `make signoff` at one commit from a clean
-  checkout is still to be run.
-- The final revision: the read-path setup miss (-29.7 ps), the hold miss
-  (-3.4 ps), its sign-off, its views and release 1.0.
-- Mutant survivors: two mutants survive the bench in signoff_5, the AXI
+- The final revision's sign-off: clock slew of one `axi_clk` leaf (84.5 ps
+  against 60 at TT, final_signoff_1), then one `make signoff` of both levels
+  from a clean checkout and release 1.0.
+- The final revision's four-state run: Icarus does not compile its RTL (a
+  loop index into a packed array inside always_ff, in ct_groups and
+  ct_regs), so `make signoff` runs it on the base only.
+- Mutant survivors: two mutants survive the bench on both revisions, the AXI
   request bit inverted in the AXI reset branch (rtl/ct_axil.sv line 98) and,
   among the control mutants, the walker's `!clearing` stuck at 1
   (rtl/ct_walker.sv line 70). Directed trials found no port that sees
-  either; neither is proved equivalent.
+  either; neither is proved equivalent (Tuamotu-CT specification, section
+  Verification notes).
 - F1's bench case meets the walker in one of its 21 trials, so a change of
   the walker's speed could move it off the window.
 
@@ -188,7 +210,9 @@ Debian's `rumur`.
 | `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the final revision's lock, design and bench checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement (4 threads) |
 | `make final` | clock tree, global and detailed routing (12 threads), the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
-| `make signoff` | from a clean checkout: everything up to GDS, then the whole `signoff` run, the project's own checks and the hand-off views; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
+| `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
+| `make signoff-level`, `make final-signoff-level` | the same for one level |
+| `make check-frozen`, `make check-frozen-bad` | the final revision's die, core, rows, pins and supply shapes against the base's final database, and its nine bad cases |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
 | `make final-picture` | the layout picture of the final database |
 | `make model` | the three Murphi models (outside CI) |
