@@ -85,10 +85,11 @@ The one failing check is clock slew at TT, in both modes::
 The six pins are on one ``axi_clk`` leaf net, ``clknet_4_10__leaf_axi_clk``,
 whose BUFx12 stands at (48.7, 41.6) um while six of its seven registers
 (``axil.request_wdata`` and ``axil.request_wstrb`` bits) lie around (9, 90)
-um in the west column, about 90 um of wire away. Their centre falls on the
-ring macros, and legalization put the buffer below them. The tree stage has
-no slew repair of its own leaves, and the base's tree did not meet this
-case. The fix belongs in the tree stage (a leaf buffer placed beside its
+um in the west column, about 90 um of wire away (the seventh is at (50.0,
+65.9) um). The registers' centre lies at the top edge of the ring macros;
+why the tree builder left the buffer 50 um from it was not traced. The tree
+builder ran with ``-repair_clock_nets`` and a cluster diameter of 20 um, and
+the base's tree did not meet this case. The fix belongs in the tree stage (a leaf buffer placed beside its
 registers, or the leaf's slew repaired before routing), which means a new
 layout from the tree on.
 

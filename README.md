@@ -137,8 +137,8 @@ routing and the threshold-voltage ECO.
 Its sign-off final_signoff_1 (`make final-signoff-level
 SIGNOFF_ARGS=--record` at commit `c0acbe8`, on final_route_3) failed one
 check, clocks: six `axi_clk` register clock pins on one leaf reach 84.5 ps of
-slew at TT against 60, because that leaf's buffer was legalized about 90 um
-of wire from its registers, below the ring macros. The fix belongs in the
+slew at TT against 60, because that leaf's buffer stands about 90 um of
+wire from six of its seven registers, across the ring macros. The fix belongs in the
 tree stage and needs a new layout from the tree on. The other 28 checks
 passed, and every own check of the final revision passed:
 
@@ -159,7 +159,8 @@ passed, and every own check of the final revision passed:
 
 Its LEF, pin order and Liberty at SS, TT and FF are built by `make
 final-views` and committed in views/tuamotu_ct_final/, with rebuilt entries;
-the pin order and LEF equal the base's byte for byte.
+the pin order and LEF equal the base's byte for byte, and signoff's rebuilt
+check passed on them (5 of 5 items) once committed.
 
 The final revision's mutant check catches 29 of 30 mutants after three new
 bench cases (26 before), and the two survivors are the base's own.
