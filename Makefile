@@ -21,6 +21,7 @@ export DRAIN_REGION ?= none
 export CHANNEL_BLOCKAGES ?= 70.2 116.3 81.2 200.34 114.84 116.3 125.84 200.34
 export USEFUL_SKEW_BUFFERS ?= 0
 export USEFUL_SKEW_REGISTERS ?= core.liveness.group_bits*
+export LEAF_DRIVER_DISTANCE ?= 0
 export DIE_WIDTH ?=
 export TMPDIR := /tmp
 export TERM ?= xterm
@@ -125,7 +126,7 @@ eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
-	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH))
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH))
 
 $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

@@ -46,6 +46,9 @@ FINAL_UTILIZATION := 62
 # slave has over 400 ps. Their clocks are delayed by three buffers a leaf.
 FINAL_SKEW_REGISTERS := core.decide.s4_point_eligible* regs.answer_rdata*
 FINAL_SKEW_BUFFERS := 3
+# Clock leaf buffers more than this many um from the centre of their
+# registers are moved beside them (final_signoff_1 failed on one such leaf)
+FINAL_LEAF_DISTANCE := 25
 # Detailed routing threads of the final revision, pinned so that its runs
 # repeat; 8 leave cores to the base's layout when both run side by side.
 FINAL_ROUTE_THREADS := 8
@@ -59,6 +62,7 @@ final-%: $(FINAL_BUILD)/rtl_files.txt
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
 	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
 	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) VIEWS_DB=$(FINAL_FLOW)/final.odb \
+	  LEAF_DRIVER_DISTANCE=$(FINAL_LEAF_DISTANCE) \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 

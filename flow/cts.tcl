@@ -125,6 +125,54 @@ proc delay_branch {label clock registers target_clock target_registers root_pin}
   error "$label: still [format %.1f $difference] ps early after $step buffers"
 }
 
+# Leaf buffers far from their registers
+# In final_route_3 the tree builder left an axi_clk leaf buffer 50 um from
+# six of its seven registers, beyond the ring macros, and their clock pins
+# reached 84.5 ps of slew at TT against 60. A leaf buffer farther than
+# LEAF_DRIVER_DISTANCE um from the centre of its registers goes onto the
+# register nearest that centre, and detailed placement below legalizes it.
+set leaf_distance [env_or_default LEAF_DRIVER_DISTANCE 0]
+if {$leaf_distance > 0} {
+  set moved 0
+  foreach port {clk axi_clk} {
+    foreach driver [clock_leaf_drivers $port] {
+      set buffer [$driver getInst]
+      if {![is_repeater $buffer]} continue
+      set sinks {}
+      foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $sinks]}]
+      set centre_y [expr {$sum_y / [llength $sinks]}]
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+      if {$distance <= $leaf_distance} continue
+      set nearest NULL
+      set nearest_distance 1e18
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$d < $nearest_distance} {
+          set nearest [$iterm getInst]
+          set nearest_distance $d
+        }
+      }
+      lassign [$nearest getLocation] x y
+      $buffer setLocation $x $y
+      puts [format "leaf buffer %s moved %.1f um, onto %s" [$buffer getName] $distance [$nearest getName]]
+      incr moved
+    }
+  }
+  puts "leaf buffers moved: $moved"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
