@@ -89,9 +89,12 @@ um in the west column, about 90 um of wire away (the seventh is at (50.0,
 65.9) um). The registers' centre lies at the top edge of the ring macros;
 why the tree builder left the buffer 50 um from it was not traced. The tree
 builder ran with ``-repair_clock_nets`` and a cluster diameter of 20 um, and
-the base's tree did not meet this case. The fix belongs in the tree stage (a leaf buffer placed beside its
-registers, or the leaf's slew repaired before routing), which means a new
-layout from the tree on.
+the base's tree did not meet this case. The fix belongs in the tree stage, which means a new layout from the
+tree on. Commit ``9bb1e43`` moves any leaf buffer that stands more than 25 um
+from the centre of its registers onto the register nearest that centre,
+before the tree is balanced. Tried on this run's tree database alone, it
+moves four ``axi_clk`` leaf buffers (by 26.6 to 80.8 um) and no ``clk`` leaf;
+it has not yet run through the flow.
 
 Every other check passed: frozen (7 of 7: die, pins, pin order, outline and
 M8, M9 and their vias equal route_9's), slack (36 of 36, setup +13.7 ps at SS

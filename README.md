@@ -139,7 +139,11 @@ SIGNOFF_ARGS=--record` at commit `c0acbe8`, on final_route_3) failed one
 check, clocks: six `axi_clk` register clock pins on one leaf reach 84.5 ps of
 slew at TT against 60, because that leaf's buffer stands about 90 um of
 wire from six of its seven registers, across the ring macros. The fix belongs in the
-tree stage and needs a new layout from the tree on. The other 28 checks
+tree stage and needs a new layout from the tree on: commit `9bb1e43` moves
+a leaf buffer that stands over 25 um from the centre of its registers onto
+the register nearest it (on final_route_3's tree database it moves four
+`axi_clk` leaf buffers, the failing one by 80.8 um), and it has not yet run
+through the flow. The other 28 checks
 passed, and every own check of the final revision passed:
 
 | Target | Limit | Final revision | Run |
