@@ -183,7 +183,7 @@ from a clean checkout in one run (route_9, signoff_6), the clock tree's skew
 and crossing, the hand-off views of the base, the final revision's lock,
 design and bench checks (in `make ci`), and the project's comparison of the
 two final databases (die, core, rows, every pin and the supply shapes; seen
-equal on route_8 and final_route_1, and failing on each of nine faults).
+equal on route_9 and final_route_3, and failing on each of nine faults).
 
 Open:
 
