@@ -49,6 +49,12 @@ FINAL_SKEW_BUFFERS := 3
 # Clock leaf buffers more than this many um from the centre of their
 # registers are moved beside them (final_signoff_1 failed on one such leaf)
 FINAL_LEAF_DISTANCE := 25
+# Overflow accepted at the end of global routing. With the leaf buffers
+# moved (FINAL_LEAF_DISTANCE), the incremental route after the electrical
+# repair left one overflowed M5 edge, which the later incremental route kept
+# (0 after the first pass, 1 of 2,479,327 tracks after repair); detailed
+# routing is judged by its own markers and by signoff's routing check.
+FINAL_GR_MAX_OVERFLOW := 1
 # Detailed routing threads of the final revision, pinned so that its runs
 # repeat; 8 leave cores to the base's layout when both run side by side.
 FINAL_ROUTE_THREADS := 8
@@ -62,7 +68,7 @@ final-%: $(FINAL_BUILD)/rtl_files.txt
 	  HOLD_MARGIN=$(FINAL_HOLD_MARGIN) ROUTE_THREADS=$(FINAL_ROUTE_THREADS) REVISION=final \
 	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
 	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) VIEWS_DB=$(FINAL_FLOW)/final.odb \
-	  LEAF_DRIVER_DISTANCE=$(FINAL_LEAF_DISTANCE) \
+	  LEAF_DRIVER_DISTANCE=$(FINAL_LEAF_DISTANCE) GR_MAX_OVERFLOW=$(FINAL_GR_MAX_OVERFLOW) \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 

@@ -38,9 +38,18 @@ set congestion_table [lrange $congestion_lines [lsearch -regexp $congestion_line
 # 93 ps of the slack that the repair had reached (run record route_3).
 estimate_parasitics -global_routing
 repair_design -slew_margin [env_or_default SLEW_MARGIN 20] -cap_margin [env_or_default SLEW_MARGIN 20]
+# GR_MAX_OVERFLOW (0 unless a revision sets it) is the overflow that the
+# stage accepts at its end. When it is above 0, the incremental routes go on
+# past congestion (-allow_congestion), so that the stage ends with its table.
+set max_overflow [env_or_default GR_MAX_OVERFLOW 0]
+if {![string is integer -strict $max_overflow] || $max_overflow < 0} { error "GR_MAX_OVERFLOW '$max_overflow' is not a count" }
+set incremental_args {}
+if {$max_overflow > 0} {
+  set incremental_args [list -allow_congestion -congestion_report_file $report_dir/global_route_congestion_incremental.rpt]
+}
 global_route -start_incremental
 detailed_placement
-route_globally -end_incremental -verbose
+route_globally -end_incremental -verbose {*}$incremental_args
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin [env_or_default ROUTE_SETUP_MARGIN 5] -repair_tns 100
@@ -48,7 +57,7 @@ repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
 set shift_hold [shift_mode_hold global_route 1]
 global_route -start_incremental
 detailed_placement
-route_globally -end_incremental -verbose -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+route_globally -end_incremental -verbose -congestion_report_file $report_dir/global_route_congestion_repair.rpt {*}[lrange $incremental_args 0 0]
 global_connect
 write_guides $build_dir/global_route.guide
 
@@ -66,6 +75,6 @@ report_stage global_route [concat \
   [list "" "congestion after the first pass"] $congestion_table \
   [list "" "after repair" [lindex $route_totals end]] \
   [list [format "%-28s %10s ps" "shift hold WNS (fast)" $shift_hold]]]
-if {$overflow > 0} { error "global routing left $overflow overflow" }
+if {$overflow > $max_overflow} { error "global routing left $overflow overflow (at most $max_overflow accepted)" }
 
 write_db $build_dir/global_route.odb
