@@ -239,3 +239,13 @@ the stage was not reached.
      - 0
      - 59,412 (no taps)
      - 7,325.3
+   * - final_route_4
+     - final revision (``b5fecb7`` and eco/final/rtl.patch of ``57f70d4``), flow of ``1872e02``
+     - final database and GDS, after the threshold-voltage ECO; partial signoff run (clocks, slack, routing pass)
+     - +9.6
+     - 0
+     - +5.0
+     - 1 (global route)
+     - 0
+     - 64,680
+     - 7,477.9
