@@ -142,8 +142,12 @@ wire from six of its seven registers, across the ring macros. The fix belongs in
 tree stage and needs a new layout from the tree on: commit `9bb1e43` moves
 a leaf buffer that stands over 25 um from the centre of its registers onto
 the register nearest it (on final_route_3's tree database it moves four
-`axi_clk` leaf buffers, the failing one by 80.8 um), and it has not yet run
-through the flow. The other 28 checks
+`axi_clk` leaf buffers, the failing one by 80.8 um). Run through the flow
+as final_route_4 (flow of commit `1872e02`, which lets the final revision's
+global route end with one overflowed edge), it gave setup +9.6 ps at SS and
+hold +5.0 ps at FF after the ECO, and a partial signoff run on it passed
+clocks (worst clock-pin slew 34.4 ps at TT), slack and routing; its whole
+sign-off is the clean run of release 1.0. In final_signoff_1 the other 28 checks
 passed, and every own check of the final revision passed:
 
 | Target | Limit | Final revision | Run |
@@ -187,9 +191,10 @@ equal on route_9 and final_route_3, and failing on each of nine faults).
 
 Open:
 
-- The final revision's sign-off: clock slew of one `axi_clk` leaf (84.5 ps
-  against 60 at TT, final_signoff_1), then one `make signoff` of both levels
-  from a clean checkout and release 1.0.
+- The final revision's sign-off: clock slew of one `axi_clk` leaf failed
+  final_signoff_1 (84.5 ps against 60 at TT); its fix passed the clocks
+  check in a partial run on final_route_4 (34.4 ps). One `make signoff` of
+  both levels from a clean checkout and release 1.0 are still to come.
 - The final revision's four-state run: Icarus does not compile its RTL (a
   loop index into a packed array inside always_ff, in ct_groups and
   ct_regs), so `make signoff` runs it on the base only.
