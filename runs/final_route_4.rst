@@ -146,4 +146,7 @@ over the mean at SS::
     clock report: every clock within its limits
 
 The whole sign-off of this layout is the clean run of release 1.0, which
-repeats it from an empty build folder (run record release_1).
+repeated it from an empty build folder (run record release_1). It failed
+one check that this partial run had left out, electrical: the slew of one
+91-load net after routing (0.378 ns at SS against 0.32), which the run
+record release_1 traces.

@@ -249,3 +249,23 @@ the stage was not reached.
      - 0
      - 64,680
      - 7,477.9
+   * - release_1 (base)
+     - base (``b5fecb7``), flow of ``1872e02``
+     - ``make signoff`` from a clean checkout: layout, whole signoff run (PASS, 29 checks), own checks, views; ``--release`` PASS (30)
+     - +1.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 43,879 (no taps)
+     - 5,690.6
+   * - release_1 (final)
+     - final revision (``b5fecb7`` and eco/final/rtl.patch of ``57f70d4``), flow of ``1872e02``
+     - the same ``make signoff``: layout (final_route_4's), whole signoff run FAIL on electrical (slew 0.378 ns on one net), own checks, views
+     - +9.6
+     - 0
+     - +5.6
+     - 1 (global route)
+     - 0
+     - 59,371 (no taps)
+     - 7,323.1

@@ -12,15 +12,84 @@ gets one 32-bit decision, in acceptance order, at one descriptor every two
 clocks. The block is one flat level in ASAP7 at 1.06 GHz, with eleven SRAM
 macros, configured over AXI4-Lite.
 
-![Final layout of run route_8 by unit](runs/images/route_8_units.png)
+![Final layout of the base by unit](runs/images/route_8_units.png)
 
-The picture is the signed-off layout of the base (runs route_8 and route_9,
-which are the same layout; RTL commit `b5fecb7`), drawn by `make
+The picture is the signed-off layout of the base (runs route_8, route_9 and
+release_1, which are the same layout; RTL commit `b5fecb7`), drawn by `make
 units-picture`: the eight pending-table macros in two tiers in the east, the
 ring's three macros in the south-west, 144.72 x 202.608 um. Registers are
 coloured by unit and pins by interface. Flattening keeps unit names only on
 registers, so combinational logic, the clock tree and repair buffers are
-grey.
+grey. The final revision keeps this die, its pins and its power grid
+(runs/images/final_route_4_units.png).
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that adds this section; its figures come from run
+release_1 (run record runs/release_1.rst): `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `1872e02` with an empty
+build folder, which built, signed off and checked both levels in one run,
+followed by `signoff run --release` on each level (the base at commit
+`9237f2c`, the final revision at `3bcf1fe`, which adds the recorded figures
+and the pending row). The clone was moved once during the run to commit
+`9237f2c`, which renews only the final revision's committed Liberty views
+(from final_route_4, the same layout run ahead of it) and which no flow
+stage reads. The pending row's reason was extended after the release run
+with the traced cause; its key is the same.
+
+| Level | `make signoff` (release_1) | `signoff run --release` |
+|---|---|---|
+| `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed (record within 2%) |
+| `tuamotu_ct_final` (admission limits) | **SIGNOFF FAIL**, 29 passed, failed: electrical | **SIGNOFF FAIL**, 30 passed, failed: electrical (open in signoff/pending) |
+
+The base is signed off. The final revision is not: one net's slew after
+routing is over the kit's limit, and that item stands open in
+signoff/pending.
+
+Views shipped, for each revision from its final database (`make views`,
+`make final-views`):
+
+- committed, and held equal to the build by signoff's rebuilt check (5 of
+  5 items passed on each level in release_1): the LEF abstract, the pin
+  order (each pin's edge, order, layer and position) and Liberty at SS, TT
+  and FF, in views/tuamotu_ct/ and views/tuamotu_ct_final/. The two
+  revisions' LEF and pin order are the same bytes.
+- built and not committed: GDS, the final netlist, SPEF for each corner,
+  the SDC of each mode, setup and hold timing reports for each mode and
+  corner, and the IR-drop report of each rail.
+
+doc/integration.rst tells integration which views to take, the clock pins
+and their skew, the resets, the credit link, the block's share of the IR
+budget and the reserved M7 tracks.
+
+Open items in release 1.0, each with its figure:
+
+- Final revision, electrical: `net9641`, a BUFx5 placement buffer driving
+  91 AND-gate inputs in the west column, reaches 0.378 ns of slew at SS
+  against 0.32 (90 to 91 pins over in each mode and corner; release_1).
+  It had 49 loads until setup repair at global route removed a buffer and
+  merged the loads; the global-route estimate of the same pins was 0.123
+  ns, and no flow stage checks slew after detailed routing. The fix (no
+  buffer removal at global route, or a slew repair after extraction) needs
+  a new layout from global route and has not been signed off. This is the second layout of the final revision to reach
+  sign-off: the first (final_signoff_1) failed on clock slew, which the
+  second fixed (84.5 ps to 34.4 ps against 60).
+- Final revision, global route: it ends with one overflowed M5 edge, which
+  the flow accepts for the final revision only (`FINAL_GR_MAX_OVERFLOW`);
+  detailed routing left no marker and signoff's routing and drc checks
+  passed (release_1).
+- Final revision, four-state run: Icarus does not compile its RTL (a loop
+  index into a packed array inside always_ff, in ct_groups and ct_regs), so
+  the four-state run covers the base only.
+- Mutants: one of 30 and one of 20 control mutants survive on both
+  revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70; release_1),
+  neither proved equivalent.
+- F1's bench case meets the walker in one of its 21 trials (release_1), so
+  a change of the walker's speed could move it off the window.
+- Margins: the base closes with +1.8 ps of setup at SS, +1.5 ps of hold at
+  FF and 58.5 ps of clock-pin slew at TT against 60 (release_1); the final
+  revision's 20 ps hold margin costs about 4,400 hold buffers against 10 ps.
 
 RTL freeze
 ----------
@@ -28,50 +97,48 @@ RTL freeze
 The base's RTL is frozen at commit `b5fecb7`. The one change since the
 freeze at `bf6c448` is the arc-commit rule of design-review finding F2, which
 the review gave as its reason. Coverage of that RTL by the bench is 99.6% of
-lines and 99.6% of branches (signoff's coverage check in signoff_6; `make ci`
-runs it on every landing). The final revision is that RTL with
+lines and 99.6% of branches (signoff's coverage check in release_1; `make
+ci` runs it on every landing). The final revision is that RTL with
 eco/final/rtl.patch.
 
 Targets and results
 -------------------
 
-The base's figures come from run route_9 and its sign-off signoff_6: `make
-signoff-level SIGNOFF_ARGS=--record`, the base's half of `make signoff`, in a
-fresh clone with an empty build folder at commit `303e46f`, without a break
-from synthesis to the views (run record runs/route_9.rst). Every stage report
-of route_9 equals route_8's, the run before it, line for line.
+The base's figures come from release_1 (commit `1872e02`), whose every stage
+report equals route_9's and route_8's line for line, and whose sign-off
+figures equal signoff_6's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, signoff_6 |
-| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, signoff_6 |
-| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, signoff_6 |
-| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | signoff_6 |
-| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | signoff_6 |
-| Slew, capacitance, fanout | kit limits | no pin over | signoff_6 |
-| Utilization at placement | 51% | 50.9% of the outline by the netlist, 50.6% placed | route_9 |
-| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | route_9 |
-| Cells | about 46,000 placed | 39,841 synthesized, 44,980 placed, 49,188 final | route_9 |
-| SLVT share | at most 25% | 6.85% of cells | route_9 (project's count) |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | route_9, signoff_6 |
-| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | signoff_6 |
-| Power on the bench workload | - | 102.3 mW at TT | signoff_6 |
-| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report on route_9 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | signoff_6 |
+| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, release_1 |
+| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, release_1 |
+| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, release_1 |
+| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | release_1 |
+| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | release_1 |
+| Slew, capacitance, fanout | kit limits | no pin over; clock pins 58.5 ps at TT (limit 60) | release_1 |
+| Utilization at placement | 51% | 50.9% of the outline by the netlist | release_1 (project's floorplan check) |
+| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | release_1 |
+| Cells | about 46,000 placed | 39,841 synthesized, 43,879 without taps and fill at sign-off, 49,188 final | release_1 |
+| SLVT share | at most 25% | 6.85% of cells | release_1 (project's count) |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | release_1 |
+| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | release_1 |
+| Power on the bench workload | - | 102.3 mW at TT | release_1 |
+| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report, release_1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; with `--release`, 30 | release_1 |
 
-Sign-off
---------
+Sign-off of the base
+--------------------
 
-`make signoff-level SIGNOFF_ARGS=--record` ran the base's flow to GDS, the
-whole `signoff run` in the functional and shift modes at SS, TT and FF, the
-project's own checks and the hand-off views. Its verdict is SIGNOFF PASS: lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, power, ir, drc, corners,
-parasitics, lvs, electrical, slack, clocks, constrained, sdc, exceptions,
-rebuilt and goals passed. Not applicable: frozen (the base freezes
-nothing), antenna (ASAP7 has no antenna rules), levels, faults and record
-(the figures were written, equal to signoff_5's, not compared).
-signoff/pending is empty. No item is a 'tool:' row.
+`make signoff` ran the base's flow to GDS, the whole `signoff run` in the
+functional and shift modes at SS, TT and FF, the project's own checks and
+the hand-off views. Its verdict is SIGNOFF PASS: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, corners, parasitics, lvs,
+electrical, slack, clocks, constrained, sdc, exceptions, rebuilt and goals
+passed. Not applicable: frozen (the base freezes nothing), antenna (ASAP7
+has no antenna rules), levels, faults and record (the figures were written,
+equal to signoff_6's, not compared). The release run passed record too. No
+item of the base is in signoff/pending, and no item is a 'tool:' row.
 
 What closed the base, each in its run record:
 
@@ -87,12 +154,12 @@ What closed the base, each in its run record:
   beside the reserved M7 tracks (route_6, route_7). The ECO now swaps cells
   between LVT and SLVT only, which keeps every wire: setup went from -18.1 to
   +1.8 ps, with hold kept by undoing swaps and by one leaf buffer in SLVT
-  (route_8, repeated in route_9).
+  (route_8, repeated in route_9 and release_1).
 
 The project's own checks, each seen to fail on its bad input, passed in
-route_9's run:
+release_1:
 
-| Check | Result on route_9 |
+| Check | Result on the base (release_1) |
 |---|---|
 | Scan shift simulation through all eight chains of the final netlist | pass, 2,580 shift cycles |
 | Four-state Icarus run after each reset | pass |
@@ -105,11 +172,6 @@ The block is one flat level, so flat timing across a hierarchy does not
 apply. The constraints set no clock-path slew limit; signoff's own clock
 slew check passed.
 
-The hand-off views of route_9 are built by `make views`; the LEF, the pin
-order and Liberty at SS, TT and FF are committed in views/tuamotu_ct/ and
-held to the build by signoff's rebuilt check, which passed in signoff_6 (5
-of 5 items), so route_9 rebuilt them within its tolerance.
-
 Final revision
 --------------
 
@@ -121,61 +183,49 @@ layouts side by side and then signs off the final revision against the
 base's final database. signoff's lock, design and bench checks run on it in
 `make ci` (16 of 16 bench items, twelve runs).
 
-Its first layout (final_route_1) missed setup by 29.7 ps in the register
-read path from the AXI request address on `axi_clk` into
-`regs.answer_rdata`. The core now registers the request's toggle and
-address before the read select and answers one `clk` cycle later
-(Tuamotu-CT final revision, section Register access, design-review row A5).
-In final_route_2 (commit `57f70d4`) that path no longer failed, and global
-route read -23.3 ps at the group check into `core.decide.s4_point_eligible`,
-whose registers were clocked about 60 ps before their launch. Commit
-`303e46f` gives them and `regs.answer_rdata` useful skew (three buffers a
-leaf), and final_route_3 reached +4.1 ps at SS and +20.0 ps of hold at FF at
-global route, with no overflow, and +13.7 ps and +8.0 ps after detailed
-routing and the threshold-voltage ECO.
+How it got here, each in its run record:
 
-Its sign-off final_signoff_1 (`make final-signoff-level
-SIGNOFF_ARGS=--record` at commit `c0acbe8`, on final_route_3) failed one
-check, clocks: six `axi_clk` register clock pins on one leaf reach 84.5 ps of
-slew at TT against 60, because that leaf's buffer stands about 90 um of
-wire from six of its seven registers, across the ring macros. The fix belongs in the
-tree stage and needs a new layout from the tree on: commit `9bb1e43` moves
-a leaf buffer that stands over 25 um from the centre of its registers onto
-the register nearest it (on final_route_3's tree database it moves four
-`axi_clk` leaf buffers, the failing one by 80.8 um). Run through the flow
-as final_route_4 (flow of commit `1872e02`, which lets the final revision's
-global route end with one overflowed edge), it gave setup +9.6 ps at SS and
-hold +5.0 ps at FF after the ECO, and a partial signoff run on it passed
-clocks (worst clock-pin slew 34.4 ps at TT), slack and routing; its whole
-sign-off is the clean run of release 1.0. In final_signoff_1 the other 28 checks
-passed, and every own check of the final revision passed:
+- final_route_1 missed setup by 29.7 ps in the register read path from the
+  AXI request address on `axi_clk` into `regs.answer_rdata`. The core now
+  registers the request's toggle and address before the read select and
+  answers one `clk` cycle later (Tuamotu-CT final revision, section
+  Register access, design-review row A5).
+- final_route_2 (commit `57f70d4`) read -23.3 ps at global route at the
+  group check into `core.decide.s4_point_eligible`, whose registers were
+  clocked about 60 ps before their launch. Commit `303e46f` gives them and
+  `regs.answer_rdata` useful skew (three buffers a leaf).
+- final_route_3 met setup (+13.7 ps) and hold (+8.0 ps), and its sign-off
+  final_signoff_1 failed on clock slew: six `axi_clk` clock pins at 84.5 ps
+  at TT against 60, on a leaf whose buffer stood about 90 um of wire from
+  its registers. Commit `9bb1e43` moves a leaf buffer that stands over 25 um
+  from the centre of its registers onto the register nearest it.
+- final_route_4 (flow of commit `1872e02`) moved four `axi_clk` leaf
+  buffers; its global route ended with one overflowed M5 edge, which that
+  commit accepts for the final revision, and setup +9.6 ps and hold +5.0 ps
+  after the ECO. release_1 repeated this layout from a clean checkout.
+
+Its sign-off in release_1 failed one check, electrical (see Release 1.0),
+and passed the other 29; every own check of the final revision passed:
 
 | Target | Limit | Final revision | Run |
 |---|---|---|---|
-| Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | bench, final_signoff_1 |
-| Setup at SS | 0 ps | +13.7 ps | final_signoff_1 |
-| Hold, every corner and both modes | 0 ps | +8.0 ps (FF) | final_signoff_1 |
-| Clock-pin slew at TT | 60 ps | **84.5 ps** at 6 of 5,369 pins | final_signoff_1 |
-| Die, pins, pin order, outline, M8 and M9 equal to the base | equal | equal (signoff's frozen check, and the project's comparison of 565 pins and every supply shape) | final_signoff_1 |
-| Cells | at most 100,000 | 49,126 synthesized, 64,721 final | final_route_3 |
-| Utilization of the outline | about 62% (planned) | 62.2% by the netlist | final_route_3 |
-| SLVT share | at most 25% | 7.73% of cells | final_route_3 (project's count) |
-| Static IR drop | 3% per rail | 0.99% VDD, 1.28% VSS | final_signoff_1 |
-| Power on the bench workload | - | 104.4 mW at TT | final_signoff_1 |
-| Clock skew over balanced `clk` registers (project's limit) | 60 ps | 55.8 ps at SS; two skewed groups at +72.3 and +76.9 ps | clock report on final_route_3 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, clocks | final_signoff_1 |
+| Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | bench, release_1 |
+| Setup at SS | 0 ps | +9.6 ps | release_1 |
+| Hold, every corner and both modes | 0 ps | +5.6 ps (FF) | release_1 |
+| Clock-pin slew at TT | 60 ps | 34.4 ps | release_1 |
+| Data-pin slew | 0.32 ns | **0.378 ns** at SS, at 91 loads of one net | release_1 |
+| Die, pins, pin order, outline, M8 and M9 equal to the base | equal | equal (signoff's frozen check, and the project's comparison of 565 pins and every supply shape) | release_1 |
+| Cells | at most 100,000 | 49,126 synthesized, 59,371 without taps and fill at sign-off, 64,680 final | release_1 |
+| Utilization of the outline | about 62% (planned) | 62.2% by the netlist | release_1 (project's floorplan check) |
+| SLVT share | at most 25% | 8.02% of cells | release_1 (project's count) |
+| Static IR drop | 3% per rail | 0.99% VDD, 1.28% VSS | release_1 |
+| Power on the bench workload | - | 104.3 mW at TT | release_1 |
+| Clock skew over balanced `clk` registers (project's limit) | 60 ps | 45.6 ps at SS; crossing -9.6 ps (limit 15); two skewed groups at +71.6 and +76.3 ps | clock report, release_1 |
+| Mutants, coverage | signoff's bars | 29 of 30, control 19 of 20; 99.6% of lines, 99.7% of branches | release_1 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, electrical | release_1 |
 
-Its LEF, pin order and Liberty at SS, TT and FF are built by `make
-final-views` and committed in views/tuamotu_ct_final/, with rebuilt entries;
-the pin order and LEF equal the base's byte for byte, and signoff's rebuilt
-check passed on them (5 of 5 items) once committed.
-
-The final revision's mutant check catches 29 of 30 mutants after three new
-bench cases (26 before), and the two survivors are the base's own.
-
-Release 1.0 is not cut: the final revision is not signed off, and release
-needs one `make signoff` for both levels from a clean checkout and `signoff
-run --release` on each.
+Its views in views/tuamotu_ct_final/ come from final_route_4 and equal the
+ones that release_1 built (rebuilt, 5 of 5 items).
 
 Status
 ------
@@ -183,29 +233,15 @@ Status
 Closed: the specification and interface, the three protocol models, the
 full-size RTL (frozen), the reference model and the twelve-run testbench,
 the four-state check, scan, the flow from RTL to GDS, the base's sign-off
-from a clean checkout in one run (route_9, signoff_6), the clock tree's skew
-and crossing, the hand-off views of the base, the final revision's lock,
-design and bench checks (in `make ci`), and the project's comparison of the
-two final databases (die, core, rows, every pin and the supply shapes; seen
-equal on route_9 and final_route_3, and failing on each of nine faults).
+and release run from a clean checkout (release_1), the clock tree's skew
+and crossing, the hand-off views of both revisions (committed views equal
+the build on both), the final revision's lock, design and bench checks (in
+`make ci`), its clock slew, and the project's comparison of the two final
+databases (die, core, rows, every pin and the supply shapes; equal in
+release_1, and failing on each of nine faults).
 
-Open:
-
-- The final revision's sign-off: clock slew of one `axi_clk` leaf failed
-  final_signoff_1 (84.5 ps against 60 at TT); its fix passed the clocks
-  check in a partial run on final_route_4 (34.4 ps). One `make signoff` of
-  both levels from a clean checkout and release 1.0 are still to come.
-- The final revision's four-state run: Icarus does not compile its RTL (a
-  loop index into a packed array inside always_ff, in ct_groups and
-  ct_regs), so `make signoff` runs it on the base only.
-- Mutant survivors: two mutants survive the bench on both revisions, the AXI
-  request bit inverted in the AXI reset branch (rtl/ct_axil.sv line 98) and,
-  among the control mutants, the walker's `!clearing` stuck at 1
-  (rtl/ct_walker.sv line 70). Directed trials found no port that sees
-  either; neither is proved equivalent (Tuamotu-CT specification, section
-  Verification notes).
-- F1's bench case meets the walker in one of its 21 trials, so a change of
-  the walker's speed could move it off the window.
+Open: the items listed under Release 1.0, first the final revision's
+electrical miss, which keeps it from being signed off.
 
 Using it
 --------
