@@ -51,6 +51,10 @@ commit ``9237f2c`` with the figures above in runs/signoff.csv) ended::
     SIGNOFF PASS tuamotu_ct: 30 passed; not applicable: frozen, antenna, levels, faults
 
 record passed (18 of 18 items: every figure within 2% of runs/signoff.csv).
+Run again at commit ``3bcf1fe``, with both levels' figures recorded and the
+final revision's pending row, it ended the same::
+
+    SIGNOFF PASS tuamotu_ct: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Final revision (tuamotu_ct_final)
 ---------------------------------

@@ -30,9 +30,9 @@ Release 1.0 is the commit that adds this section; its figures come from run
 release_1 (run record runs/release_1.rst): `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit `1872e02` with an empty
 build folder, which built, signed off and checked both levels in one run,
-followed by `signoff run --release` on each level (the base at commit
-`9237f2c`, the final revision at `3bcf1fe`, which adds the recorded figures
-and the pending row). The clone was moved once during the run to commit
+followed by `signoff run --release` on each level at commit `3bcf1fe`,
+which adds the recorded figures and the pending row (the base's also
+passed at `9237f2c`). The clone was moved once during the run to commit
 `9237f2c`, which renews only the final revision's committed Liberty views
 (from final_route_4, the same layout run ahead of it) and which no flow
 stage reads. The pending row's reason was extended after the release run
