@@ -26,8 +26,8 @@ grey. The final revision keeps this die, its pins and its power grid
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds this section; its figures come from run
-release_1 (run record runs/release_1.rst): `make signoff
+Release 1.0 is commit `76cd219` (the commit after it only names it here);
+its figures come from run release_1 (run record runs/release_1.rst): `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit `1872e02` with an empty
 build folder, which built, signed off and checked both levels in one run,
 followed by `signoff run --release` on each level at commit `3bcf1fe`,
