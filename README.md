@@ -68,13 +68,14 @@ Open items in release 1.0, each with its figure:
 - Final revision, electrical: `net9641`, a BUFx5 placement buffer driving
   91 AND-gate inputs in the west column, reaches 0.378 ns of slew at SS
   against 0.32 (90 to 91 pins over in each mode and corner; release_1).
-  It had 49 loads until setup repair at global route removed a buffer and
-  merged the loads; the global-route estimate of the same pins was 0.123
+  It had 49 loads until setup repair at global route removed buffers and
+  merged their loads into it; the global-route estimate of the same pins was 0.123
   ns, and no flow stage checks slew after detailed routing. The fix (no
   buffer removal at global route, or a slew repair after extraction) needs
-  a new layout from global route and has not been signed off. This is the second layout of the final revision to reach
-  sign-off: the first (final_signoff_1) failed on clock slew, which the
-  second fixed (84.5 ps to 34.4 ps against 60).
+  a new layout from global route and has not been signed off. This is the
+  second layout of the final revision to reach sign-off: the first
+  (final_signoff_1) failed on clock slew, which the second fixed (84.5 ps
+  to 34.4 ps against 60).
 - Final revision, global route: it ends with one overflowed M5 edge, which
   the flow accepts for the final revision only (`FINAL_GR_MAX_OVERFLOW`);
   detailed routing left no marker and signoff's routing and drc checks
@@ -89,7 +90,8 @@ Open items in release 1.0, each with its figure:
   a change of the walker's speed could move it off the window.
 - Margins: the base closes with +1.8 ps of setup at SS, +1.5 ps of hold at
   FF and 58.5 ps of clock-pin slew at TT against 60 (release_1); the final
-  revision's 20 ps hold margin costs about 4,400 hold buffers against 10 ps.
+  revision's 20 ps hold margin cost 7,130 hold buffers in the tree stage
+  against 2,920 at 10 ps (final_route_2 against final_route_1).
 
 RTL freeze
 ----------
