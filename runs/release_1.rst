@@ -81,7 +81,7 @@ ECO) that placement inserted, at (18.2, 113.1) um, drives the B inputs of 91
 AND gates spread from y = 73 to 113 um in the west column, 50 to 73 fF in
 all, 22 fF of it wire. The net had 49 loads in the placed and tree
 databases and 91 in the global-route database: setup repair at global
-route removed a buffer and merged its loads into it. With the flow's own extraction of the routed
+route removed buffers and merged their loads into it. With the flow's own extraction of the routed
 database the driver's output slew is 172 ps and its far sinks 378 ps at SS;
 the global-route estimate of the same pins was 123 ps, so the repair at
 global route (slew margin 20%) did not see the net. final_route_3 had the
