@@ -106,6 +106,9 @@ export ROUTE_SETUP_MARGIN ?= 5
 # Overflow that global routing may leave at its end (flow/global_route.tcl);
 # the base accepts none
 export GR_MAX_OVERFLOW ?= 0
+# 1 keeps setup repair at global route from removing buffers (run record
+# final_route_5, where the final revision ran with it); both levels keep 0
+export GR_KEEP_BUFFERS ?= 0
 export ECO_SETUP_MARGIN ?= 15
 # One ECO round a session: a second detailed_route in the same session left
 # routing and min-area violations that its own check did not see (route_6)
@@ -135,7 +138,7 @@ $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(B)/stamps/global_route: $(B)/stamps/cts FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(GR_MAX_OVERFLOW))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(GR_MAX_OVERFLOW) $(GR_KEEP_BUFFERS))
 
 $(B)/global_route.odb: $(B)/stamps/global_route $(B)/cts.odb
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)

@@ -52,7 +52,12 @@ detailed_placement
 route_globally -end_incremental -verbose {*}$incremental_args
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin [env_or_default ROUTE_SETUP_MARGIN 5] -repair_tns 100
+# GR_KEEP_BUFFERS = 1 keeps setup repair from removing buffers: in release_1
+# it merged a 42-load branch into a 49-load net, whose 91 loads then read
+# 0.123 ns of slew at global route and 0.378 ns once routed (limit 0.32)
+set setup_args {}
+if {[env_or_default GR_KEEP_BUFFERS 0]} { lappend setup_args -skip_buffer_removal }
+repair_timing -setup -setup_margin [env_or_default ROUTE_SETUP_MARGIN 5] -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
 set shift_hold [shift_mode_hold global_route 1]
 global_route -start_incremental

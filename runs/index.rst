@@ -269,3 +269,13 @@ the stage was not reached.
      - 0
      - 59,371 (no taps)
      - 7,323.1
+   * - final_route_5
+     - final revision, flow of ``6733090`` with ``GR_KEEP_BUFFERS=1`` (no buffer removal at global route)
+     - final database; partial signoff run: slack passes, electrical fails on another net (19 to 21 pins, 0.362 ns at FF)
+     - +4.4
+     - 0
+     - +4.0
+     - 1 (global route)
+     - 0
+     - 64,681
+     - 7,478.0
