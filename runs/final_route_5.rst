@@ -8,7 +8,7 @@ setup repair at global route removed buffers (four in release_1) and
 merged their loads, and the 91 loads read 0.378 ns of slew at SS once
 routed, against 0.32. Here setup repair at global route keeps every buffer
 (``-skip_buffer_removal``), which ``make final-final GR_KEEP_BUFFERS=1``
-selects at the flow of commit ``6733090`` with the option added; everything else is
+selects at commit ``cd3e124``, which adds the option; everything else is
 release_1's flow, and both levels keep the option off. It ran from
 release_1's tree database (the same bytes as final_route_4's), in a clone
 outside the repository's build folder, at 4 threads and 8 for detailed

@@ -270,7 +270,7 @@ the stage was not reached.
      - 59,371 (no taps)
      - 7,323.1
    * - final_route_5
-     - final revision, flow of ``6733090`` with ``GR_KEEP_BUFFERS=1`` (no buffer removal at global route)
+     - final revision, flow of ``cd3e124`` with ``GR_KEEP_BUFFERS=1`` (no buffer removal at global route)
      - final database; partial signoff run: slack passes, electrical fails on another net (19 to 21 pins, 0.362 ns at FF)
      - +4.4
      - 0
