@@ -84,7 +84,10 @@ failing again, on another net::
     fail slew/func/SS: 19 pins over; worst _66272_/A 0.3426 ns (at most 0.32), _66164_/A 0.3425 ns (at most 0.32)
     fail slew/func/FF: 21 pins over; worst _66272_/A 0.3619 ns (at most 0.32), _66164_/A 0.3618 ns (at most 0.32)
 
-(the pending row of release_1 marked them open). The pins are loads of
+(the pending row of release_1 marked them open). Routing (6 of 6) and
+clocks (16 of 16) passed, with setup +4.4 ps and hold +4.7 ps::
+
+    figures: wire_length_um=5.0687e+05 period_ns=0.943 setup_slack_ns=0.004356 hold_slack_ns=0.004704 The pins are loads of
 ``net12455``: a placement buffer, a BUFx10 after repair, at (50.6, 92.3)
 um, with 32 loads as far as 58 um from it (at y = 150 um); it had 32 loads
 after the tree too, so no buffer removal made it. ``net9641`` is no longer
