@@ -75,7 +75,12 @@ Open items in release 1.0, each with its figure:
   a new layout from global route and has not been signed off. This is the
   second layout of the final revision to reach sign-off: the first
   (final_signoff_1) failed on clock slew, which the second fixed (84.5 ps
-  to 34.4 ps against 60).
+  to 34.4 ps against 60). A third layout after the release
+  (final_route_5, `make final-final GR_KEEP_BUFFERS=1` at commit
+  `cd3e124`) kept that net at 49 loads, but in a partial signoff run
+  another long net (`net12455`, 32 loads) read 0.362 ns at FF at 21 pins:
+  routed slew needs its own check and repair after extraction, which is
+  not written yet.
 - Final revision, global route: it ends with one overflowed M5 edge, which
   the flow accepts for the final revision only (`FINAL_GR_MAX_OVERFLOW`);
   detailed routing left no marker and signoff's routing and drc checks
