@@ -97,3 +97,8 @@ stage's 20% margin, and no stage checks slew after detailed routing. The
 repair that follows from this run is a slew check and repair on the
 extracted database; it was not written in this session. This run changes
 no committed view, and release 1.0 stays as release_1 made it.
+
+.. image:: images/final_route_5_units.png
+
+The picture is drawn by ``make final-units-picture`` from this run's final
+database.
