@@ -107,7 +107,7 @@ export ROUTE_SETUP_MARGIN ?= 5
 # the base accepts none
 export GR_MAX_OVERFLOW ?= 0
 # 1 keeps setup repair at global route from removing buffers (run record
-# final_route_5, where the final revision ran with it); both levels keep 0
+# final_route_5); the base keeps 0, the final revision sets 1 (eco/final.mk)
 export GR_KEEP_BUFFERS ?= 0
 export ECO_SETUP_MARGIN ?= 15
 # One ECO round a session: a second detailed_route in the same session left
@@ -124,10 +124,11 @@ export ROUTE_ITERATIONS ?= 30
 ROUTE_TIMEOUT ?= 9000
 CLOCK_HELPERS := $(COMMON) flow/scan.tcl flow/stage_report.tcl flow/clock_tree.tcl
 
-.PHONY: cts global_route route eco final final-picture clock-report clock-report-bad
+.PHONY: cts global_route route slew eco final final-picture clock-report clock-report-bad
 cts: $(B)/cts.odb
 global_route: $(B)/global_route.odb
 route: $(B)/route.odb
+slew: $(B)/slew.odb
 eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
@@ -151,15 +152,26 @@ $(B)/stamps/route: $(B)/stamps/global_route FORCE
 $(B)/route.odb: $(B)/stamps/route $(B)/global_route.odb
 	$(call run,route,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/route.tcl)
 
+# Routed slew repair: each net with a load over its slew limit on the
+# extraction (or within ECO_SLEW_MARGIN percent of it) gets a buffer by its
+# far loads, and detailed routing is redone (flow/slew.tcl); with none, the
+# routed database passes on unchanged.
+export ECO_SLEW_MARGIN ?= 0
+$(B)/stamps/slew: $(B)/stamps/route FORCE
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN))
+
+$(B)/slew.odb: $(B)/stamps/slew $(B)/route.odb
+	$(call run,slew,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/slew.tcl)
+
 # The ECO swaps LVT cells to their SLVT twins, which keeps every wire
 # (flow/eco_swap.tcl). ECO_SCRIPT=flow/eco.tcl selects the ECO that resizes,
 # buffers and routes again, whose second detailed_route left routing and LVS
 # faults in route_6 and route_7.
 ECO_SCRIPT ?= flow/eco_swap.tcl
-$(B)/stamps/eco: $(B)/stamps/route FORCE
+$(B)/stamps/eco: $(B)/stamps/slew FORCE
 	$(call stamp,$< $(COMMON) flow/stage_report.tcl $(ECO_SCRIPT) $(SDC),$(ROUTE_THREADS) $(FLOW_THREADS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS))
 
-$(B)/eco.odb: $(B)/stamps/eco $(B)/route.odb
+$(B)/eco.odb: $(B)/stamps/eco $(B)/slew.odb
 	$(call run,eco,timeout $(ROUTE_TIMEOUT) $(OPENROAD) $(ECO_SCRIPT))
 
 $(B)/stamps/finish: $(B)/stamps/eco FORCE

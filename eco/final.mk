@@ -55,6 +55,16 @@ FINAL_LEAF_DISTANCE := 25
 # (0 after the first pass, 1 of 2,479,327 tracks after repair); detailed
 # routing is judged by its own markers and by signoff's routing check.
 FINAL_GR_MAX_OVERFLOW := 1
+# Setup repair at global route keeps its buffers: in release_1 it removed
+# one and merged a 42-load branch into a 49-load net, whose 91 loads then
+# read 0.378 ns of slew once routed (run records release_1 and final_route_5)
+FINAL_GR_KEEP_BUFFERS := 1
+# Loads within this many percent of their slew limit on the extraction of
+# the routed database count as over it, and the slew stage buffers their net
+# (flow/slew.tcl): final_route_5 read 0.362 ns on one net, where global
+# route's estimate had seen none over, and four more nets between 0.27 and
+# 0.29 ns
+FINAL_ECO_SLEW_MARGIN := 5
 # Detailed routing threads of the final revision, pinned so that its runs
 # repeat; 8 leave cores to the base's layout when both run side by side.
 FINAL_ROUTE_THREADS := 8
@@ -69,6 +79,7 @@ final-%: $(FINAL_BUILD)/rtl_files.txt
 	  USEFUL_SKEW_REGISTERS="$(FINAL_SKEW_REGISTERS)" USEFUL_SKEW_BUFFERS=$(FINAL_SKEW_BUFFERS) \
 	  CHECK_FIXED_DIE_TARGET=$(FINAL_UTILIZATION) VIEWS_DB=$(FINAL_FLOW)/final.odb \
 	  LEAF_DRIVER_DISTANCE=$(FINAL_LEAF_DISTANCE) GR_MAX_OVERFLOW=$(FINAL_GR_MAX_OVERFLOW) \
+	  GR_KEEP_BUFFERS=$(FINAL_GR_KEEP_BUFFERS) ECO_SLEW_MARGIN=$(FINAL_ECO_SLEW_MARGIN) \
 	  SIGNOFF_CONFIG=signoff/tuamotu_ct_final.toml SIGNOFF_OUT=build/signoff/final \
 	  RTL="$$(tr '\n' ' ' < $(FINAL_BUILD)/rtl_files.txt) $(FINAL_BUILD)/rtl_files.txt"
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_report.tcl
 set_thread_count [env_or_default ROUTE_THREADS 12]
 
-read_db $build_dir/route.odb
+read_db $build_dir/slew.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints [env_or_default SDC constraints/${design_top}_func.sdc]
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # are estimated from their new Steiner trees; every other net keeps its
 # extracted parasitics.
 estimate_parasitics -placement
-set spef [env_or_default ECO_SPEF $build_dir/route.spef]
+set spef [env_or_default ECO_SPEF $build_dir/slew.spef]
 if {![file exists $spef]} {
   define_process_corner -ext_model_index 0 X
   set extraction_corner 1
@@ -116,6 +116,9 @@ while {$needed && $round < $rounds} {
   set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [set handle [open $report_dir/eco_drc.rpt]]]]]
   close $handle
 
+  # This ECO writes its database after extraction, which reorders the
+  # wires (see flow/slew.tcl, which writes first); its layouts failed
+  # sign-off's routing and LVS checks (route_6, route_7)
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco.spef
   estimate_parasitics -placement

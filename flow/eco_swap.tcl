@@ -1,9 +1,10 @@
-# Timing ECO on the routed database by threshold-voltage swaps only
+# Timing ECO on the routed database by threshold-voltage swaps only, after
+# the routed slew repair (flow/slew.tcl)
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_report.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/slew.odb
 read_timing_views
 set ::clock_tree_built 1
 
@@ -11,9 +12,9 @@ set ::clock_tree_built 1
 # the constraints are read, so the extraction is read first, and again
 # after the constraints' loads.
 set_parasitics
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/slew.spef }
 read_constraints [env_or_default SDC constraints/${design_top}_func.sdc]
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/slew.spef }
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -158,7 +159,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set after [list [worst slow max] [worst slow min] [worst fast max] [worst fast min]]
 puts "after the swaps: setup and hold at slow, then fast: $after"
 write_db $build_dir/eco.odb
-file copy -force $build_dir/route.spef $build_dir/eco.spef
+file copy -force $build_dir/slew.spef $build_dir/eco.spef
 
 report_stage eco [list \
   [format "%-28s %10d" "cells swapped to SLVT" [dict size $swapped]] \

@@ -87,8 +87,9 @@ failing again, on another net::
 (the pending row of release_1 marked them open). Routing (6 of 6) and
 clocks (16 of 16) passed, with setup +4.4 ps and hold +4.7 ps::
 
-    figures: wire_length_um=5.0687e+05 period_ns=0.943 setup_slack_ns=0.004356 hold_slack_ns=0.004704 The pins are loads of
-``net12455``: a placement buffer, a BUFx10 after repair, at (50.6, 92.3)
+    figures: wire_length_um=5.0687e+05 period_ns=0.943 setup_slack_ns=0.004356 hold_slack_ns=0.004704
+
+The pins are loads of ``net12455``: a placement buffer, a BUFx10 after repair, at (50.6, 92.3)
 um, with 32 loads as far as 58 um from it (at y = 150 um); it had 32 loads
 after the tree too, so no buffer removal made it. ``net9641`` is no longer
 among the nets over the limit. So the cause is wider than buffer removal:
