@@ -160,8 +160,11 @@ export ECO_SLEW_MARGIN ?= 0
 $(B)/stamps/slew: $(B)/stamps/route FORCE
 	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN))
 
+# With nothing to repair the stage copies the routed database, and the copy
+# keeps its date, so the target is touched to stand newer than its stamp
 $(B)/slew.odb: $(B)/stamps/slew $(B)/route.odb
 	$(call run,slew,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/slew.tcl)
+	@touch $@
 
 # The ECO swaps LVT cells to their SLVT twins, which keeps every wire
 # (flow/eco_swap.tcl). ECO_SCRIPT=flow/eco.tcl selects the ECO that resizes,
