@@ -157,8 +157,9 @@ $(B)/route.odb: $(B)/stamps/route $(B)/global_route.odb
 # far loads, and detailed routing is redone (flow/slew.tcl); with none, the
 # routed database passes on unchanged.
 export ECO_SLEW_MARGIN ?= 0
+export ECO_SLEW_REROUTE ?= changed
 $(B)/stamps/slew: $(B)/stamps/route FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN) $(ECO_SLEW_REROUTE))
 
 # With nothing to repair the stage copies the routed database, and the copy
 # keeps its date, so the target is touched to stand newer than its stamp

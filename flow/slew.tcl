@@ -102,6 +102,7 @@ if {[dict size $slew_nets]} {
   read_guides $guides
   global_route -start_incremental
 
+  set changed [dict create]
   dict for {name pins} $slew_nets {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} { error "clock net $name is over its slew limit: the tree is judged by its own stage" }
@@ -139,6 +140,8 @@ if {[dict size $slew_nets]} {
     if {$new_net eq "NULL" || [$new_net getName] eq $name} { error "$name: the buffer was not inserted" }
     puts [format "%s: %d loads over, %d loads moved to %s on %s at %.2f %.2f um" $name [llength $pins] [llength $moved] \
       [[[$new_net getFirstOutput] getInst] getName] [$new_net getName] $bx $by]
+    dict set changed $name 1
+    dict set changed [$new_net getName] 1
     incr slew_buffers
   }
 
@@ -163,10 +166,14 @@ if {[dict size $slew_nets]} {
   global_connect
   check_placement -verbose
 
-  # Global routes of the changed nets, then every wire removed
+  # Global routes of the changed nets, then their wires removed
+  # (ECO_SLEW_REROUTE = changed) or every wire (all)
   global_route -end_incremental -congestion_report_file $report_dir/slew_congestion.rpt
+  set reroute [env_or_default ECO_SLEW_REROUTE changed]
+  if {$reroute ni {changed all}} { error "ECO_SLEW_REROUTE '$reroute' is neither changed nor all" }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$reroute eq "changed" && ![dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
