@@ -1061,6 +1061,18 @@ them. Neither has been proved equivalent.
   starts 0 to 10 cycles after the clear gave the same taken frames with and
   without it.
 
+A later lockstep comparison ran each mutant beside the unchanged RTL on the
+same random legal stimulus (traffic, drains, credits, back-pressure, AXI
+reads and writes, commits, and core and AXI resets of at least the minimum
+length at random offsets) and compared every output in every cycle. About
+8,000 AXI resets with the first mutant and about 2,000 core resets with the
+second gave no difference at any port, on both revisions. A dump of every
+net showed that only the mutated net ever differs, and only while nothing
+reads it. This is simulation evidence, not a proof, and the comparison bench
+is not kept in the repository. On the final revision the first mutant
+becomes visible only with an AXI reset of about one ``axi_clk`` cycle, below
+the interface's minimum (see the final revision's verification notes).
+
 The walker's start set after a core reset, a survivor before, is now fixed
 by the interface (set 0) and checked by ``+test=reset_core``, which counts
 the frames that the walker takes for itself on its way from set 0.

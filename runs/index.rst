@@ -279,3 +279,13 @@ the stage was not reached.
      - 0
      - 64,681
      - 7,478.0
+   * - final_route_6
+     - final revision, flow of ``fc0f5c7`` (routed slew stage, every wire routed again; ``GR_KEEP_BUFFERS=1``)
+     - final database from ``make signoff`` (base: SIGNOFF PASS, equal to release_1); partial signoff run: electrical and routing pass, slack fails (-3.4 ps at one endpoint)
+     - -3.4
+     - -3.4
+     - +1.4
+     - 1 (global route)
+     - 0
+     - 64,682
+     - 7,478.1
