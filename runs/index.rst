@@ -289,3 +289,13 @@ the stage was not reached.
      - 0
      - 64,682
      - 7,478.1
+   * - final_route_7
+     - final revision, flow of ``997c416`` (routed slew stage, changed nets only; ``GR_KEEP_BUFFERS=1``)
+     - final database; final_signoff_2 at ``7b979eb``: SIGNOFF PASS (30 checks), own checks pass
+     - +3.5
+     - 0
+     - +4.5
+     - 1 (global route)
+     - 0
+     - 59,373 (no taps)
+     - 7,323.3

@@ -19,15 +19,15 @@ tuamotu_ct_final,bench_clocks_per_descriptor,2
 tuamotu_ct_final,bench_f1_window_cases,21
 tuamotu_ct_final,bench_miss_latency_max,5
 tuamotu_ct_final,bench_sweep_clocks_per_descriptor,3
-tuamotu_ct_final,cell_area_um2,7323.11
+tuamotu_ct_final,cell_area_um2,7323.29
 tuamotu_ct_final,core_area_um2,27824.5
 tuamotu_ct_final,die_area_um2,29321.4
 tuamotu_ct_final,excepted_endpoints,0
 tuamotu_ct_final,exceptions,2
-tuamotu_ct_final,hold_slack_ns,0.005637
+tuamotu_ct_final,hold_slack_ns,0.004531
 tuamotu_ct_final,period_ns,0.943
-tuamotu_ct_final,power_mw,104.334
-tuamotu_ct_final,setup_slack_ns,0.009627
+tuamotu_ct_final,power_mw,104.324
+tuamotu_ct_final,setup_slack_ns,0.003517
 tuamotu_ct_final,synth_cells,49126
 tuamotu_ct_final,timed_endpoints,24742
-tuamotu_ct_final,wire_length_um,506856
+tuamotu_ct_final,wire_length_um,506881

@@ -43,9 +43,9 @@ with the traced cause; its key is the same.
 | `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed (record within 2%) |
 | `tuamotu_ct_final` (admission limits) | **SIGNOFF FAIL**, 29 passed, failed: electrical | **SIGNOFF FAIL**, 30 passed, failed: electrical (open in signoff/pending) |
 
-The base is signed off. The final revision is not: one net's slew after
-routing is over the kit's limit, and that item stands open in
-signoff/pending.
+The base is signed off. The final revision was not signed off in the
+release: one net's slew after routing was over the kit's limit. It was
+signed off after the release (see Final revision after release 1.0).
 
 Views shipped, for each revision from its final database (`make views`,
 `make final-views`):
@@ -79,8 +79,8 @@ Open items in release 1.0, each with its figure:
   (final_route_5, `make final-final GR_KEEP_BUFFERS=1` at commit
   `cd3e124`) kept that net at 49 loads, but in a partial signoff run
   another long net (`net12455`, 32 loads) read 0.362 ns at FF at 21 pins:
-  routed slew needs its own check and repair after extraction, which is
-  not written yet.
+  routed slew needs its own check and repair after extraction. That repair
+  came after the release (see Final revision after release 1.0).
 - Final revision, global route: it ends with one overflowed M5 edge, which
   the flow accepts for the final revision only (`FINAL_GR_MAX_OVERFLOW`);
   detailed routing left no marker and signoff's routing and drc checks
@@ -90,13 +90,41 @@ Open items in release 1.0, each with its figure:
   the four-state run covers the base only.
 - Mutants: one of 30 and one of 20 control mutants survive on both
   revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70; release_1),
-  neither proved equivalent.
+  neither proved equivalent. A later lockstep comparison on random legal
+  traffic with resets found no difference at any port for either
+  (Tuamotu-CT specification, section Verification notes), which is
+  simulation evidence, not a proof.
 - F1's bench case meets the walker in one of its 21 trials (release_1), so
   a change of the walker's speed could move it off the window.
 - Margins: the base closes with +1.8 ps of setup at SS, +1.5 ps of hold at
   FF and 58.5 ps of clock-pin slew at TT against 60 (release_1); the final
   revision's 20 ps hold margin cost 7,130 hold buffers in the tree stage
   against 2,920 at 10 ps (final_route_2 against final_route_1).
+
+Final revision after release 1.0
+--------------------------------
+
+After the release the final revision was signed off. Its electrical miss
+came from long M2 and M3 nets whose routed slew was about three times
+global route's estimate. A routed slew stage between detailed routing and
+the ECO (flow/slew.tcl) now reads the routed database's extraction and
+buffers each net with a load over its slew limit (within 5% of it on the
+final revision), then routes the changed nets again while keeping every
+other wire. On the final revision it buffered one net (21 loads of
+`net12455` moved to a new BUFx6f). The run records are final_route_5,
+final_route_6 (every wire routed again, setup -3.4 ps) and final_route_7
+(changed nets only).
+
+final_signoff_2 is `signoff run signoff/tuamotu_ct_final.toml --record` on
+final_route_7's database at commit `7b979eb`, which holds that layout's
+views and an empty signoff/pending. Its verdict is **SIGNOFF PASS
+tuamotu_ct_final, 30 checks passed**, rebuilt, frozen, electrical and slack
+among them, with the project's own checks passing on the same database.
+The layout was built by `make final-final` at commit `997c416` from
+final_route_5's routed database, not by one `make signoff` from a clean
+checkout, and no `signoff run --release` has been run on it yet. The base
+was rebuilt at commit `fc0f5c7` by `make signoff` in final_route_6, with
+every database the same bytes as release_1's and SIGNOFF PASS again.
 
 RTL freeze
 ----------
@@ -211,28 +239,38 @@ How it got here, each in its run record:
   commit accepts for the final revision, and setup +9.6 ps and hold +5.0 ps
   after the ECO. release_1 repeated this layout from a clean checkout.
 
-Its sign-off in release_1 failed one check, electrical (see Release 1.0),
-and passed the other 29; every own check of the final revision passed:
+- final_route_5 (commit `cd3e124`) kept every buffer at global route,
+  and another long net read 0.362 ns of slew once routed.
+- final_route_6 (commit `fc0f5c7`) added the routed slew stage and routed
+  the whole block again: no load over the slew limit, but setup -3.4 ps at
+  one endpoint.
+- final_route_7 (commit `997c416`) routed only the changed nets and kept
+  final_route_5's other wires: setup +3.5 ps and hold +4.0 ps after fill.
 
-| Target | Limit | Final revision | Run |
+Its sign-off in release_1 failed one check, electrical, and its sign-off
+final_signoff_2 on final_route_7 passed every check. Every own check of
+the final revision passed in both:
+
+| Target | Limit | release_1 | final_signoff_2 (final_route_7) |
 |---|---|---|---|
-| Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | bench, release_1 |
-| Setup at SS | 0 ps | +9.6 ps | release_1 |
-| Hold, every corner and both modes | 0 ps | +5.6 ps (FF) | release_1 |
-| Clock-pin slew at TT | 60 ps | 34.4 ps | release_1 |
-| Data-pin slew | 0.32 ns | **0.378 ns** at SS, at 91 loads of one net | release_1 |
-| Die, pins, pin order, outline, M8 and M9 equal to the base | equal | equal (signoff's frozen check, and the project's comparison of 565 pins and every supply shape) | release_1 |
-| Cells | at most 100,000 | 49,126 synthesized, 59,371 without taps and fill at sign-off, 64,680 final | release_1 |
-| Utilization of the outline | about 62% (planned) | 62.2% by the netlist | release_1 (project's floorplan check) |
-| SLVT share | at most 25% | 8.02% of cells | release_1 (project's count) |
-| Static IR drop | 3% per rail | 0.99% VDD, 1.28% VSS | release_1 |
-| Power on the bench workload | - | 104.3 mW at TT | release_1 |
-| Clock skew over balanced `clk` registers (project's limit) | 60 ps | 45.6 ps at SS; crossing -9.6 ps (limit 15); two skewed groups at +71.6 and +76.3 ps | clock report, release_1 |
-| Mutants, coverage | signoff's bars | 29 of 30, control 19 of 20; 99.6% of lines, 99.7% of branches | release_1 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, electrical | release_1 |
+| Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | 2.0 |
+| Setup at SS | 0 ps | +9.6 ps | +3.5 ps |
+| Hold, every corner and both modes | 0 ps | +5.6 ps | +4.5 ps |
+| Clock-pin slew at TT | 60 ps | 34.4 ps | 34.9 ps |
+| Data-pin slew | 0.32 ns | **0.378 ns** at SS, at 91 loads of one net | no pin over |
+| Die, pins, pin order, outline, M8 and M9 equal to the base | equal | equal | equal (signoff's frozen check and the project's comparison of 565 pins and every supply shape) |
+| Cells | at most 100,000 | 49,126 synthesized, 59,371 without taps and fill, 64,680 final | 49,126 synthesized, 59,373 without taps and fill, 64,682 final |
+| Utilization of the outline | about 62% (planned) | 62.2% by the netlist | project's floorplan check passed |
+| SLVT share | at most 25% | 8.02% of cells | 7.62% of cells |
+| Static IR drop | 3% per rail | 0.99% VDD, 1.28% VSS | 0.99% VDD, 1.28% VSS |
+| Power on the bench workload | - | 104.3 mW at TT | 104.3 mW at TT |
+| Clock skew over balanced `clk` registers (project's limit) | 60 ps | 45.6 ps at SS; crossing -9.6 ps (limit 15) | 44.8 ps at SS; crossing -10.2 ps |
+| Mutants, coverage | signoff's bars | 29 of 30, control 19 of 20; 99.6% of lines, 99.7% of branches | the same |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, electrical | **SIGNOFF PASS**, 30 checks passed |
 
-Its views in views/tuamotu_ct_final/ come from final_route_4 and equal the
-ones that release_1 built (rebuilt, 5 of 5 items).
+Its views in views/tuamotu_ct_final/ come from final_route_7 and equal the
+ones that final_signoff_2 built (rebuilt, 5 of 5 items). Release 1.0 holds
+final_route_4's.
 
 Status
 ------
@@ -243,12 +281,18 @@ the four-state check, scan, the flow from RTL to GDS, the base's sign-off
 and release run from a clean checkout (release_1), the clock tree's skew
 and crossing, the hand-off views of both revisions (committed views equal
 the build on both), the final revision's lock, design and bench checks (in
-`make ci`), its clock slew, and the project's comparison of the two final
-databases (die, core, rows, every pin and the supply shapes; equal in
-release_1, and failing on each of nine faults).
+`make ci`), its clock slew, its routed slew (final_route_7), its sign-off
+(final_signoff_2), and the project's comparison of the two final databases
+(die, core, rows, every pin and the supply shapes, failing on each of nine
+faults).
 
-Open: the items listed under Release 1.0, first the final revision's
-electrical miss, which keeps it from being signed off.
+Open: one `make signoff` of both levels from a clean checkout at the
+current commit and `signoff run --release` on the final revision, which
+final_signoff_2 does not replace, and the other items listed under Release
+1.0 (the final's accepted global-route overflow, its four-state run, the
+two mutant survivors, F1's window, thin margins). The routed slew stage's
+stop on a load still over its limit after repair has not been seen to
+fail on a bad input. signoff/pending is empty.
 
 Using it
 --------
@@ -262,7 +306,7 @@ Debian's `rumur`.
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the final revision's lock, design and bench checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement (4 threads) |
-| `make final` | clock tree, global and detailed routing (12 threads), the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
+| `make final` | clock tree, global and detailed routing (12 threads), the routed slew stage, the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
 | `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 | `make signoff-level`, `make final-signoff-level` | the same for one level |
 | `make check-frozen`, `make check-frozen-bad` | the final revision's die, core, rows, pins and supply shapes against the base's final database, and its nine bad cases |
