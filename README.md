@@ -21,7 +21,7 @@ ring's three macros in the south-west, 144.72 x 202.608 um. Registers are
 coloured by unit and pins by interface. Flattening keeps unit names only on
 registers, so combinational logic, the clock tree and repair buffers are
 grey. The final revision keeps this die, its pins and its power grid
-(runs/images/final_route_4_units.png).
+(runs/images/final_route_6_units.png, which is also final_route_7's).
 
 Release 1.0
 -----------
