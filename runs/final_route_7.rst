@@ -103,7 +103,11 @@ must.
 This is no clean run. The layout came from final_route_5's routed
 database by ``make final-final`` at commit ``997c416``, and the sign-off
 and own checks ran at ``7b979eb`` (views and pending only) in the same
-clone. ``signoff run --release`` was not run on it.
+clone. ``signoff run signoff/tuamotu_ct_final.toml --release`` on the same
+database at commit ``559d0ea`` (which adds the recorded figures) passed::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS tuamotu_ct_final: 31 passed; not applicable: antenna, levels, faults
 
 The layout picture is the same as final_route_6's (the same placement and
 the same buffer; the picture shows cells, not wires):

@@ -122,7 +122,8 @@ tuamotu_ct_final, 30 checks passed**, rebuilt, frozen, electrical and slack
 among them, with the project's own checks passing on the same database.
 The layout was built by `make final-final` at commit `997c416` from
 final_route_5's routed database, not by one `make signoff` from a clean
-checkout, and no `signoff run --release` has been run on it yet. The base
+checkout. `signoff run --release` on it at commit `559d0ea` also passed
+(**SIGNOFF PASS, 31 checks**, record 18 of 18). The base
 was rebuilt at commit `fc0f5c7` by `make signoff` in final_route_6, with
 every database the same bytes as release_1's and SIGNOFF PASS again.
 
@@ -287,9 +288,8 @@ the build on both), the final revision's lock, design and bench checks (in
 faults).
 
 Open: one `make signoff` of both levels from a clean checkout at the
-current commit and `signoff run --release` on the final revision, which
-final_signoff_2 does not replace, and the other items listed under Release
-1.0 (the final's accepted global-route overflow, its four-state run, the
+current commit, which final_signoff_2 does not replace, and the other items
+listed under Release 1.0 (the final's accepted global-route overflow, its four-state run, the
 two mutant survivors, F1's window, thin margins). The routed slew stage's
 stop on a load still over its limit after repair has not been seen to
 fail on a bad input. signoff/pending is empty.
