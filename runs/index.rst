@@ -299,3 +299,23 @@ the stage was not reached.
      - 0
      - 59,373 (no taps)
      - 7,323.3
+   * - release_2 (base)
+     - base (``b5fecb7``), flow of ``f090fc6``
+     - ``make signoff`` from a clean checkout: layout (the same bytes as release_1's), own checks, views; ``signoff run --record`` PASS (29 checks), ``--release`` PASS (30)
+     - +1.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 43,879 (no taps)
+     - 5,690.6
+   * - release_2 (final)
+     - final revision (``b5fecb7`` and eco/final/rtl.patch of ``57f70d4``), flow of ``f090fc6``
+     - the same ``make signoff``: layout (final_route_7's, the same bytes), own checks, views; ``signoff run --record`` PASS (30 checks), ``--release`` PASS (31)
+     - +3.5
+     - 0
+     - +4.5
+     - 1 (global route)
+     - 0
+     - 59,373 (no taps)
+     - 7,323.3

@@ -14,44 +14,46 @@ macros, configured over AXI4-Lite.
 
 ![Final layout of the base by unit](runs/images/route_8_units.png)
 
-The picture is the signed-off layout of the base (runs route_8, route_9 and
-release_1, which are the same layout; RTL commit `b5fecb7`), drawn by `make
+The picture is the signed-off layout of the base (runs route_8, route_9,
+release_1 and release_2, which are the same layout; RTL commit `b5fecb7`), drawn by `make
 units-picture`: the eight pending-table macros in two tiers in the east, the
 ring's three macros in the south-west, 144.72 x 202.608 um. Registers are
 coloured by unit and pins by interface. Flattening keeps unit names only on
 registers, so combinational logic, the clock tree and repair buffers are
 grey. The final revision keeps this die, its pins and its power grid
-(runs/images/final_route_6_units.png, which is also final_route_7's).
+(runs/images/final_route_6_units.png, which is also final_route_7's and
+release_2's).
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit `76cd219` (the commit after it only names it here);
-its figures come from run release_1 (run record runs/release_1.rst): `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `1872e02` with an empty
-build folder, which built, signed off and checked both levels in one run,
-followed by `signoff run --release` on each level at commit `3bcf1fe`,
-which adds the recorded figures and the pending row (the base's also
-passed at `9237f2c`). The clone was moved once during the run to commit
-`9237f2c`, which renews only the final revision's committed Liberty views
-(from final_route_4, the same layout run ahead of it) and which no flow
-stage reads. The pending row's reason was extended after the release run
-with the traced cause; its key is the same.
+Release 1.1 is the commit tagged `release-1.1`. Its figures come from run
+release_2 (run record runs/release_2.rst), in a fresh clone of commit
+`f090fc6` with an empty build folder: `make signoff SIGNOFF_ARGS="--record
+--release"` built both levels from RTL to their final databases, ran the
+project's own checks and built the hand-off views, in one run. signoff
+refuses `--record` and `--release` in one run (SIGNOFF ERROR: "write it in
+a run of your own"), so the make's sign-off step judged nothing, and each
+level's `signoff run` was run by hand on the make's databases in the same
+clone: first with `--record`, then with `--release`. The release commit
+adds to `f090fc6` only the run record, its rows in the runs index and this
+README: the recorded figures equal those in runs/signoff.csv, which stays
+unchanged.
 
-| Level | `make signoff` (release_1) | `signoff run --release` |
+| Level | `signoff run --record` (release_2) | `signoff run --release` (release_2) |
 |---|---|---|
-| `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed (record within 2%) |
-| `tuamotu_ct_final` (admission limits) | **SIGNOFF FAIL**, 29 passed, failed: electrical | **SIGNOFF FAIL**, 30 passed, failed: electrical (open in signoff/pending) |
+| `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed |
+| `tuamotu_ct_final` (admission limits) | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 checks passed |
 
-The base is signed off. The final revision was not signed off in the
-release: one net's slew after routing was over the kit's limit. It was
-signed off after the release (see Final revision after release 1.0).
+Both levels are signed off, and their own checks pass. Every database of
+the base is the same bytes as release_1's, and the final revision's layout
+is final_route_7's, now built from a clean checkout (every database from placement to the final one the same bytes).
 
 Views shipped, for each revision from its final database (`make views`,
 `make final-views`):
 
 - committed, and held equal to the build by signoff's rebuilt check (5 of
-  5 items passed on each level in release_1): the LEF abstract, the pin
+  5 items passed on each level in release_2): the LEF abstract, the pin
   order (each pin's edge, order, layer and position) and Liberty at SS, TT
   and FF, in views/tuamotu_ct/ and views/tuamotu_ct_final/. The two
   revisions' LEF and pin order are the same bytes.
@@ -63,69 +65,64 @@ doc/integration.rst tells integration which views to take, the clock pins
 and their skew, the resets, the credit link, the block's share of the IR
 budget and the reserved M7 tracks.
 
-Open items in release 1.0, each with its figure:
+Open items in release 1.1, each with its figure (release_2 unless named):
 
-- Final revision, electrical: `net9641`, a BUFx5 placement buffer driving
-  91 AND-gate inputs in the west column, reaches 0.378 ns of slew at SS
-  against 0.32 (90 to 91 pins over in each mode and corner; release_1).
-  It had 49 loads until setup repair at global route removed buffers and
-  merged their loads into it; the global-route estimate of the same pins was 0.123
-  ns, and no flow stage checks slew after detailed routing. The fix (no
-  buffer removal at global route, or a slew repair after extraction) needs
-  a new layout from global route and has not been signed off. This is the
-  second layout of the final revision to reach sign-off: the first
-  (final_signoff_1) failed on clock slew, which the second fixed (84.5 ps
-  to 34.4 ps against 60). A third layout after the release
-  (final_route_5, `make final-final GR_KEEP_BUFFERS=1` at commit
-  `cd3e124`) kept that net at 49 loads, but in a partial signoff run
-  another long net (`net12455`, 32 loads) read 0.362 ns at FF at 21 pins:
-  routed slew needs its own check and repair after extraction. That repair
-  came after the release (see Final revision after release 1.0).
 - Final revision, global route: it ends with one overflowed M5 edge, which
   the flow accepts for the final revision only (`FINAL_GR_MAX_OVERFLOW`);
   detailed routing left no marker and signoff's routing and drc checks
-  passed (release_1).
+  passed.
 - Final revision, four-state run: Icarus does not compile its RTL (a loop
   index into a packed array inside always_ff, in ct_groups and ct_regs), so
-  the four-state run covers the base only.
+  in the release the four-state run covers the base only. After the
+  release, the run was extended to the final revision (see Status).
 - Mutants: one of 30 and one of 20 control mutants survive on both
-  revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70; release_1),
-  neither proved equivalent. A later lockstep comparison on random legal
-  traffic with resets found no difference at any port for either
-  (Tuamotu-CT specification, section Verification notes), which is
-  simulation evidence, not a proof.
-- F1's bench case meets the walker in one of its 21 trials (release_1), so
-  a change of the walker's speed could move it off the window.
+  revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70), neither
+  proved equivalent. A lockstep comparison on random legal traffic with
+  resets found no difference at any port for either (Tuamotu-CT
+  specification, section Verification notes), which is simulation
+  evidence, not a proof.
+- F1's bench case meets the walker in one of its 21 trials, so a change of
+  the walker's speed could move it off the window.
 - Margins: the base closes with +1.8 ps of setup at SS, +1.5 ps of hold at
-  FF and 58.5 ps of clock-pin slew at TT against 60 (release_1); the final
-  revision's 20 ps hold margin cost 7,130 hold buffers in the tree stage
-  against 2,920 at 10 ps (final_route_2 against final_route_1).
+  FF and 58.5 ps of clock-pin slew at TT against 60; the final revision
+  with +3.5 ps of setup and +4.5 ps of hold. The final revision's 20 ps
+  hold margin in the flow cost 7,130 hold buffers in the tree stage against
+  2,920 at 10 ps (final_route_2 against final_route_1).
+- The routed slew stage's stop on a load still over its limit after repair
+  has not been seen to fail on a bad input: every input that reaches it
+  costs a detailed route.
 
-Final revision after release 1.0
---------------------------------
+Release 1.0
+-----------
 
-After the release the final revision was signed off. Its electrical miss
-came from long M2 and M3 nets whose routed slew was about three times
-global route's estimate. A routed slew stage between detailed routing and
-the ECO (flow/slew.tcl) now reads the routed database's extraction and
-buffers each net with a load over its slew limit (within 5% of it on the
-final revision), then routes the changed nets again while keeping every
-other wire. On the final revision it buffered one net (21 loads of
-`net12455` moved to a new BUFx6f). The run records are final_route_5,
-final_route_6 (every wire routed again, setup -3.4 ps) and final_route_7
-(changed nets only).
+Release 1.0 is commit `76cd219` (tag `release-1.0`), from run release_1
+(run record runs/release_1.rst): `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit `1872e02`, then `signoff run --release` on each
+level at commit `3bcf1fe`.
 
-final_signoff_2 is `signoff run signoff/tuamotu_ct_final.toml --record` on
-final_route_7's database at commit `7b979eb`, which holds that layout's
-views and an empty signoff/pending. Its verdict is **SIGNOFF PASS
-tuamotu_ct_final, 30 checks passed**, rebuilt, frozen, electrical and slack
-among them, with the project's own checks passing on the same database.
-The layout was built by `make final-final` at commit `997c416` from
-final_route_5's routed database, not by one `make signoff` from a clean
-checkout. `signoff run --release` on it at commit `559d0ea` also passed
-(**SIGNOFF PASS, 31 checks**, record 18 of 18). The base
-was rebuilt at commit `fc0f5c7` by `make signoff` in final_route_6, with
-every database the same bytes as release_1's and SIGNOFF PASS again.
+| Level | `make signoff` (release_1) | `signoff run --release` |
+|---|---|---|
+| `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed (record within 2%) |
+| `tuamotu_ct_final` (admission limits) | **SIGNOFF FAIL**, 29 passed, failed: electrical | **SIGNOFF FAIL**, 30 passed, failed: electrical (open in signoff/pending then) |
+
+The final revision was not signed off in release 1.0: `net9641`, a BUFx5
+placement buffer driving 91 AND-gate inputs, reached 0.378 ns of slew at
+SS against 0.32 once routed, where global route had estimated 0.123 ns.
+Its views in the tag are final_route_4's.
+
+After release 1.0 the final revision was signed off on a new layout.
+Its electrical miss came from long M2 and M3 nets whose routed slew was
+about three times global route's estimate. Global route now keeps its
+buffers on the final revision (`GR_KEEP_BUFFERS=1`, final_route_5), and a
+routed slew stage between detailed routing and the ECO (flow/slew.tcl)
+reads the routed database's extraction and buffers each net with a load
+over its slew limit (within 5% of it on the final revision), then routes
+the changed nets again while keeping every other wire. On the final
+revision it buffered one net (21 loads of `net12455` moved to a new
+BUFx6f). final_route_6 routed every wire again and lost setup (-3.4 ps);
+final_route_7 routed only the changed nets, and its sign-off
+final_signoff_2 (commit `7b979eb`) was SIGNOFF PASS, 30 checks. release_2
+built that layout again from a clean checkout.
 
 RTL freeze
 ----------
@@ -140,40 +137,41 @@ eco/final/rtl.patch.
 Targets and results
 -------------------
 
-The base's figures come from release_1 (commit `1872e02`), whose every stage
-report equals route_9's and route_8's line for line, and whose sign-off
-figures equal signoff_6's.
+The base's figures come from release_2 (commit `f090fc6`), whose databases
+are the same bytes as release_1's (commit `1872e02`) and whose sign-off
+figures equal release_1's and signoff_6's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, release_1 |
-| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, release_1 |
-| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, release_1 |
-| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | release_1 |
-| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | release_1 |
-| Slew, capacitance, fanout | kit limits | no pin over; clock pins 58.5 ps at TT (limit 60) | release_1 |
-| Utilization at placement | 51% | 50.9% of the outline by the netlist | release_1 (project's floorplan check) |
-| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | release_1 |
-| Cells | about 46,000 placed | 39,841 synthesized, 43,879 without taps and fill at sign-off, 49,188 final | release_1 |
-| SLVT share | at most 25% | 6.85% of cells | release_1 (project's count) |
-| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | release_1 |
-| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | release_1 |
-| Power on the bench workload | - | 102.3 mW at TT | release_1 |
-| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report, release_1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; with `--release`, 30 | release_1 |
+| Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | bench `+test=workload`, release_2 |
+| Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | bench `+test=sweep`, release_2 |
+| Miss-to-decision latency | 8 cycles | 5 | bench `+test=workload`, release_2 |
+| Setup at SS, core clock 943 ps, sign-off | 0 ps | +1.8 ps | release_2 |
+| Hold, sign-off, every corner and both modes | 0 ps | +1.5 ps (FF) | release_2 |
+| Slew, capacitance, fanout | kit limits | no pin over; clock pins 58.5 ps at TT (limit 60) | release_2 |
+| Utilization at placement | 51% | 50.9% of the outline by the netlist | release_2 (project's floorplan check) |
+| Outline | 1.4 tall to 1 wide | 144.72 x 202.608 um (1.400), 29,321 um2 | release_2 |
+| Cells | about 46,000 placed | 39,841 synthesized, 43,879 without taps and fill at sign-off, 49,188 final | release_2 |
+| SLVT share | at most 25% | 6.85% of cells | release_2 (project's count) |
+| Routing | no overflow, no marker | 0 overflow, 0 markers, 0 routing and 0 DRC violations at sign-off | release_2 |
+| Static IR drop | 3% per rail | 1.00% VDD, 1.28% VSS | release_2 |
+| Power on the bench workload | - | 102.3 mW at TT | release_2 |
+| Clock skew over the `clk` registers (project's limit) | 60 ps | 47.5 ps at SS, 35.5 ps at FF; crossing registers 11.9 ps apart (limit 15) | clock report, release_2 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; with `--release`, 30 | release_2 |
 
 Sign-off of the base
 --------------------
 
-`make signoff` ran the base's flow to GDS, the whole `signoff run` in the
-functional and shift modes at SS, TT and FF, the project's own checks and
-the hand-off views. Its verdict is SIGNOFF PASS: lock, design, bench,
+`make signoff` ran the base's flow to GDS, the project's own checks and
+the hand-off views; the whole `signoff run` in the functional and shift
+modes at SS, TT and FF ran on its final database with `--record`, and again
+with `--release` (release_2). Its verdict is SIGNOFF PASS: lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, corners, parasitics, lvs,
 electrical, slack, clocks, constrained, sdc, exceptions, rebuilt and goals
 passed. Not applicable: frozen (the base freezes nothing), antenna (ASAP7
 has no antenna rules), levels, faults and record (the figures were written,
-equal to signoff_6's, not compared). The release run passed record too. No
+equal to release_1's, not compared). The release run passed record too. No
 item of the base is in signoff/pending, and no item is a 'tool:' row.
 
 What closed the base, each in its run record:
@@ -247,12 +245,14 @@ How it got here, each in its run record:
   one endpoint.
 - final_route_7 (commit `997c416`) routed only the changed nets and kept
   final_route_5's other wires: setup +3.5 ps and hold +4.0 ps after fill.
+  Its sign-off final_signoff_2 passed every check. release_2 built this
+  layout again from a clean checkout (every database the same bytes).
 
 Its sign-off in release_1 failed one check, electrical, and its sign-off
-final_signoff_2 on final_route_7 passed every check. Every own check of
-the final revision passed in both:
+in release_2 passed every check. Every own check of the final revision
+passed in both:
 
-| Target | Limit | release_1 | final_signoff_2 (final_route_7) |
+| Target | Limit | release_1 | release_2 (final_route_7's layout) |
 |---|---|---|---|
 | Sustained rate, with limits in force | 2.0 clocks per descriptor | 2.0 | 2.0 |
 | Setup at SS | 0 ps | +9.6 ps | +3.5 ps |
@@ -267,10 +267,10 @@ the final revision passed in both:
 | Power on the bench workload | - | 104.3 mW at TT | 104.3 mW at TT |
 | Clock skew over balanced `clk` registers (project's limit) | 60 ps | 45.6 ps at SS; crossing -9.6 ps (limit 15) | 44.8 ps at SS; crossing -10.2 ps |
 | Mutants, coverage | signoff's bars | 29 of 30, control 19 of 20; 99.6% of lines, 99.7% of branches | the same |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, electrical | **SIGNOFF PASS**, 30 checks passed |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, electrical | **SIGNOFF PASS**, 30 checks passed; with `--release`, 31 |
 
 Its views in views/tuamotu_ct_final/ come from final_route_7 and equal the
-ones that final_signoff_2 built (rebuilt, 5 of 5 items). Release 1.0 holds
+ones that release_2 built (rebuilt, 5 of 5 items). Release 1.0 holds
 final_route_4's.
 
 Status
@@ -278,21 +278,19 @@ Status
 
 Closed: the specification and interface, the three protocol models, the
 full-size RTL (frozen), the reference model and the twelve-run testbench,
-the four-state check, scan, the flow from RTL to GDS, the base's sign-off
-and release run from a clean checkout (release_1), the clock tree's skew
-and crossing, the hand-off views of both revisions (committed views equal
-the build on both), the final revision's lock, design and bench checks (in
-`make ci`), its clock slew, its routed slew (final_route_7), its sign-off
-(final_signoff_2), and the project's comparison of the two final databases
-(die, core, rows, every pin and the supply shapes, failing on each of nine
-faults).
+the four-state check, scan, the flow from RTL to GDS, both levels' sign-off
+and release runs on one `make signoff` from a clean checkout (release_2),
+the clock tree's skew and crossing, the hand-off views of both revisions
+(committed views equal the build on both), the final revision's lock,
+design and bench checks (in `make ci`), its clock slew, its routed slew,
+and the project's comparison of the two final databases (die, core, rows,
+every pin and the supply shapes, failing on each of nine faults).
 
-Open: one `make signoff` of both levels from a clean checkout at the
-current commit, which final_signoff_2 does not replace, and the other items
-listed under Release 1.0 (the final's accepted global-route overflow, its four-state run, the
-two mutant survivors, F1's window, thin margins). The routed slew stage's
-stop on a load still over its limit after repair has not been seen to
-fail on a bad input. signoff/pending is empty.
+Open: the items listed under Release 1.1 (the final revision's accepted
+global-route overflow, the two mutant survivors, F1's window, thin
+margins, the routed slew stage's stop not seen failing), and the four-state
+run of the final revision in the release. signoff/pending is empty, and no
+item is a 'tool:' row.
 
 Using it
 --------
@@ -307,7 +305,7 @@ Debian's `rumur`.
 | `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the final revision's lock, design and bench checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement (4 threads) |
 | `make final` | clock tree, global and detailed routing (12 threads), the routed slew stage, the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
-| `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
+| `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv; signoff refuses `--record` with `--release`, so a release run is a `signoff run --release` of its own) |
 | `make signoff-level`, `make final-signoff-level` | the same for one level |
 | `make check-frozen`, `make check-frozen-bad` | the final revision's die, core, rows, pins and supply shapes against the base's final database, and its nine bad cases |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
