@@ -36,7 +36,7 @@ OPENROAD := openroad -exit -no_init
 COMMON := flow/common.tcl
 RTL := $(sort $(wildcard rtl/*.sv rtl/*.v)) $(wildcard flow/rtl_files.txt design.json)
 
-.PHONY: all synth floorplan pdn global_place place early early-global ci check-floorplan check-floorplan-global check-floorplan-bad check-flow-bad picture clean model xstate signoff FORCE
+.PHONY: all synth floorplan pdn global_place place early early-global ci check-floorplan check-floorplan-global check-floorplan-bad check-flow-bad picture clean model xstate final-xstate signoff FORCE
 all: place check-floorplan early
 
 synth: $(SYNTH_NETLIST)
@@ -270,15 +270,18 @@ signoff-level: $(B)/final.odb $(B)/final.v
 signoff-run: $(B)/final.odb $(B)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# Icarus does not compile the final revision's RTL (a loop index into a packed
-# array inside always_ff, in ct_groups and ct_regs), so its four-state run
-# covers the base alone.
+# The four-state run: the base's RTL as written; the final revision's after
+# Yosys elaboration, since Icarus does not compile it as written (see
+# scripts/xstate.sh).
 signoff-own: $(B)/final.odb $(B)/final.v
 	scripts/scan_shift.sh --netlist $(B)/final.v
 	scripts/scan_shift.sh --netlist $(B)/final.v --bad
 ifeq ($(REVISION),base)
 	scripts/xstate.sh
 	scripts/xstate.sh --bad
+else
+	scripts/xstate.sh --final
+	scripts/xstate.sh --final --bad
 endif
 	tclsh flow/vt_share.tcl $(B)/final.v 25
 	@tclsh flow/vt_share.tcl tests/cases/vt_share_slvt_heavy.v 25 > $(B)/logs/vt_share_bad.log 2>&1 \
@@ -317,3 +320,6 @@ model:
 
 xstate:
 	scripts/xstate.sh
+
+final-xstate:
+	scripts/xstate.sh --final

@@ -49,6 +49,8 @@ final_job=$!
 
 step xstate scripts/xstate.sh
 step xstate-bad scripts/xstate.sh --bad
+step xstate-final scripts/xstate.sh --final
+step xstate-final-bad scripts/xstate.sh --final --bad
 step global-place make global_place FLOW_THREADS="$threads"
 step check-floorplan make check-floorplan-global FLOW_THREADS="$threads"
 step check-floorplan-bad make check-floorplan-bad FLOW_THREADS="$threads"

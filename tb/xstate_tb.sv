@@ -14,6 +14,10 @@ module xstate_tb;
   localparam logic [11:0] ADDRESS_TIMEOUT = 12'h034;
   localparam logic [11:0] ADDRESS_SYN_POINT = 12'h080;
   localparam logic [11:0] ADDRESS_ACK_MATCH = 12'h08C;
+  // LIMIT0 to LIMIT31: reserved on the base (read as zero), the admission
+  // limits and group counts on the final revision
+  localparam logic [11:0] ADDRESS_LIMIT0 = 12'h100;
+  localparam int LIMIT_REGISTERS = 32;
 
   // ports of the block, every input known from the start
   logic         clk = 1'b0;
@@ -384,6 +388,11 @@ module xstate_tb;
     wait_responses(b_count, responses + 1);
   endtask
 
+  task automatic read_limits();
+    for (int group = 0; group < LIMIT_REGISTERS; group++)
+      axi_read(ADDRESS_LIMIT0 + 12'(4 * group));
+  endtask
+
   // wrap-up
   task automatic finish_run();
     wait_cycles(4);
@@ -436,6 +445,7 @@ module xstate_tb;
     wait_decisions(13);
     wait_inserts(4);
     axi_read(ADDRESS_SYN_POINT);
+    read_limits();
     end_phase();
 
     // core reset alone, in mid-traffic and with a register write in flight
@@ -463,6 +473,7 @@ module xstate_tb;
       send_syn_ack(flow);
     axi_read(ADDRESS_KEY1);
     wait_decisions(base + 7);
+    read_limits();
     end_phase();
 
     // AXI reset alone, with a read in flight and descriptors running
@@ -484,6 +495,7 @@ module xstate_tb;
     axi_write(ADDRESS_TIMEOUT, 32'd60);
     axi_read(ADDRESS_ACK_MATCH);
     wait_decisions(base + 30);
+    read_limits();
     end_phase();
 
     finish_run();
