@@ -103,7 +103,10 @@ First review
        other's reset through a register.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both`` (each
        reset started in every cycle of an AXI transfer), four-state Icarus run
-       from X after each reset (``make xstate``)
+       from X after each reset, reading LIMIT0 to LIMIT31 (the final
+       revision's limits and counts) after each phase (``make xstate``; on
+       the final revision ``make final-xstate``, after Yosys elaboration of
+       its RTL)
    * - R8
      - Four facing pairs in one north band are 177.8 um wide, wider than the
        die that 51% gives. The step from 51% to 55% for 46,000 to 50,000 cells
