@@ -27,7 +27,7 @@ release_2's).
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged `release-1.1`. Its figures come from run
+Release 1.1 is commit `c28f5bd` (tag `release-1.1`). Its figures come from run
 release_2 (run record runs/release_2.rst), in a fresh clone of commit
 `f090fc6` with an empty build folder: `make signoff SIGNOFF_ARGS="--record
 --release"` built both levels from RTL to their final databases, ran the
@@ -73,8 +73,8 @@ Open items in release 1.1, each with its figure (release_2 unless named):
   passed.
 - Final revision, four-state run: Icarus does not compile its RTL (a loop
   index into a packed array inside always_ff, in ct_groups and ct_regs), so
-  in the release the four-state run covers the base only. After the
-  release, the run was extended to the final revision (see Status).
+  in the release the four-state run covers the base only. It was extended
+  to the final revision after the release (see Status).
 - Mutants: one of 30 and one of 20 control mutants survive on both
   revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70), neither
   proved equivalent. A lockstep comparison on random legal traffic with
@@ -286,11 +286,24 @@ design and bench checks (in `make ci`), its clock slew, its routed slew,
 and the project's comparison of the two final databases (die, core, rows,
 every pin and the supply shapes, failing on each of nine faults).
 
+After the release, the four-state run covers the final revision too
+(`make final-xstate`, in `make ci` and in the final revision's own checks
+of `make signoff`): its patched RTL is elaborated by Yosys's read_slang,
+with processes turned into multiplexers and registers (proc) and no
+optimisation, and the result is simulated in Icarus, since Icarus does not
+compile the RTL as written. It passes, and so does the base's. The
+four-state bench now also reads LIMIT0 to LIMIT31 after each phase, so a
+limit left out of the core reset (tests/cases/xstate_final_bad_limit.patch)
+fails it; before that change, the bench wrote no limit and read none, and
+that bad case passed. The elaborated RTL is Yosys's reading of the source,
+not the source itself, so a difference between Yosys's and a simulator's
+reading of the SystemVerilog would not be seen. No `make signoff` has run
+at that commit.
+
 Open: the items listed under Release 1.1 (the final revision's accepted
 global-route overflow, the two mutant survivors, F1's window, thin
-margins, the routed slew stage's stop not seen failing), and the four-state
-run of the final revision in the release. signoff/pending is empty, and no
-item is a 'tool:' row.
+margins, the routed slew stage's stop not seen failing). signoff/pending is
+empty, and no item is a 'tool:' row.
 
 Using it
 --------
@@ -302,7 +315,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the final revision's lock, design and bench checks, the four-state check and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
+| `make ci` | the landing checks, which `.ci/run` calls: signoff's lock, design, bench, coverage and mutant checks, the final revision's lock, design and bench checks, the four-state check of each revision and its bad case, synthesis and the flow through global placement, the floorplan check and its nine bad cases, the flow's stop on bad constraints, and `signoff --early` |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement (4 threads) |
 | `make final` | clock tree, global and detailed routing (12 threads), the routed slew stage, the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
 | `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv; signoff refuses `--record` with `--release`, so a release run is a `signoff run --release` of its own) |
@@ -314,7 +327,7 @@ Debian's `rumur`.
 | `make views` | the hand-off views of the final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, pin order, timing and IR reports (LEF, pin order and Liberty are committed in views/) |
 | `make units-picture` | the layout picture by unit |
 | `make final-sources`, `make final-place` | the final revision's patched sources, and a flow stage on them in the base's die |
-| `make xstate` | the four-state Icarus run after each reset |
+| `make xstate`, `make final-xstate` | the four-state Icarus run after each reset, of the base's RTL and of the final revision's after Yosys elaboration |
 | `scripts/scan_shift.sh` | the scan shift simulation through all eight chains of the final netlist |
 
 The test command is `make ci`. Stages rerun when the content of their inputs
