@@ -279,7 +279,9 @@ Status
 Closed: the specification and interface, the three protocol models, the
 full-size RTL (frozen), the reference model and the twelve-run testbench,
 the four-state check, scan, the flow from RTL to GDS, both levels' sign-off
-and release runs on one `make signoff` from a clean checkout (release_2),
+and release runs on the databases of one `make signoff` from a clean
+checkout (release_2; the sign-off runs were started by hand in that build,
+since signoff refuses `--record` with `--release` in one run),
 the clock tree's skew and crossing, the hand-off views of both revisions
 (committed views equal the build on both), the final revision's lock,
 design and bench checks (in `make ci`), its clock slew, its routed slew,
@@ -291,7 +293,8 @@ After the release, the four-state run covers the final revision too
 of `make signoff`): its patched RTL is elaborated by Yosys's read_slang,
 with processes turned into multiplexers and registers (proc) and no
 optimisation, and the result is simulated in Icarus, since Icarus does not
-compile the RTL as written. It passes, and so does the base's. The
+compile the RTL as written. It passes, and so does the base's (`make ci`
+at commit `357307c`, before the README names it). The
 four-state bench now also reads LIMIT0 to LIMIT31 after each phase, so a
 limit left out of the core reset (tests/cases/xstate_final_bad_limit.patch)
 fails it; before that change, the bench wrote no limit and read none, and
