@@ -294,7 +294,7 @@ of `make signoff`): its patched RTL is elaborated by Yosys's read_slang,
 with processes turned into multiplexers and registers (proc) and no
 optimisation, and the result is simulated in Icarus, since Icarus does not
 compile the RTL as written. It passes, and so does the base's (`make ci`
-at commit `357307c`, before the README names it). The
+from a clean clone at commit `74ebb0f`: 12 passed, 0 failed). The
 four-state bench now also reads LIMIT0 to LIMIT31 after each phase, so a
 limit left out of the core reset (tests/cases/xstate_final_bad_limit.patch)
 fails it; before that change, the bench wrote no limit and read none, and
