@@ -1044,6 +1044,68 @@ LVT is the main flavour. SLVT is used only where timing needs it and is held
 to at most 25% of cells, for the NIC's leakage budget. The newest placement
 uses SLVT for 1,250 cells (2.8%). A project script counts the mix on the placed design.
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired in three places: in the tree stage and at global route on
+estimated wires, to a margin of 10 ps on both revisions, and after detailed
+routing on the extraction, to 5 ps (the routed repair routes only the nets
+that it changes). The routed repair covers what the estimate misses, so the
+margin before routing no longer has to.
+
+Each repair inserts the kit's hold buffers in two passes. HB4xp67 (LVT) goes
+first, because it buys the most hold delay for its area. The resizer inserts
+a cell only where setup at SS has room for the cell's whole delay, so the
+smaller HB1xp67 (LVT) then repairs the endpoints that had too little room.
+Both cells are kept out of every other repair. The figures below are the
+kit's Liberty for each cell driving its own input capacitance at an input
+slew of 10 ps (``scripts/hold_cells.py``). Leakage is at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Delay at FF (ps)
+     - Delay at SS (ps)
+     - FF delay per area (ps/um2)
+     - Leakage at TT (pW)
+   * - BUFx2_ASAP7_75t_L (the previous hold cell)
+     - 0.0729
+     - 11.0
+     - 17.9 to 20.1
+     - 151
+     - 1,342
+   * - HB1xp67_ASAP7_75t_L
+     - 0.0583
+     - 11.0
+     - 18.6 to 20.2
+     - 188
+     - 503
+   * - HB4xp67_ASAP7_75t_L
+     - 0.1021
+     - 32.2
+     - 56.0 to 73.5
+     - 316
+     - 362
+   * - HB4xp67_ASAP7_75t_R
+     - 0.1021
+     - 38.3
+     - 74.1 to 98.8
+     - 376
+     - 40
+
+One HB4xp67 in LVT does the work of about three BUFx2 in 1.4 times the area
+of one, at a quarter of one BUFx2's leakage. For the same hold delay, the
+count of hold cells falls to about a third, their area by half and their
+leakage by a factor of ten. Its RVT
+twin would buy 19% more delay per area and a ninth of the leakage again, but
+it costs more setup for the same hold (1.9 to 2.2 ps at SS for each ps at FF,
+against 1.7 to 2.0 for LVT), and RVT would be a third flavour in every stage,
+in the GDS merge and in the scan simulation for a saving of a few microwatts.
+We therefore stay with LVT. SLVT hold cells are never used, because they are
+faster and leak ten times as much.
+
 Verification notes
 ------------------
 
