@@ -98,6 +98,13 @@ $(B)/place.odb: $(B)/stamps/place $(B)/global_place.odb
 # Clock tree, routing, ECO and finish
 export HOLD_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 5
+# Hold repair after routing, on the extraction (flow/slew.tcl)
+export ROUTED_HOLD_MARGIN ?= 5
+# Cells that hold repair inserts, one repair each in this order
+# (flow/stage_report.tcl; Tuamotu-CT specification, section Hold repair)
+export HOLD_CELLS ?= HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+# Scan chains stitched again by clock leaf in the tree stage
+export SCAN_ORDER_BY_LEAF ?= 1
 # Repair margins: slew and capacitance in percent, setup in ps (run record
 # route_3)
 export SLEW_MARGIN ?= 20
@@ -120,9 +127,11 @@ export CTS_CLUSTER_DIAMETER ?= 20
 export CLOCK_TRIM_WINDOW ?= 12
 # an SRAM clock moves only while its worse slack is below this (ps)
 export SRAM_SLACK_ENOUGH ?= 60
+# tree levels that an SRAM clock may move up for hold at its inputs
+export SRAM_HOLD_MOVES ?= 2
 export ROUTE_ITERATIONS ?= 30
 ROUTE_TIMEOUT ?= 9000
-CLOCK_HELPERS := $(COMMON) flow/scan.tcl flow/stage_report.tcl flow/clock_tree.tcl
+CLOCK_HELPERS := $(COMMON) flow/scan.tcl flow/scan_order.tcl flow/hold_classes.tcl flow/stage_report.tcl flow/clock_tree.tcl
 
 .PHONY: cts global_route route slew eco final final-picture clock-report clock-report-bad
 cts: $(B)/cts.odb
@@ -133,13 +142,13 @@ eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
-	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH))
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH) $(SRAM_HOLD_MOVES) $(HOLD_CELLS) $(SCAN_ORDER_BY_LEAF))
 
 $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(B)/stamps/global_route: $(B)/stamps/cts FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(GR_MAX_OVERFLOW) $(GR_KEEP_BUFFERS))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/global_route.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(GR_MAX_OVERFLOW) $(GR_KEEP_BUFFERS) $(HOLD_CELLS))
 
 $(B)/global_route.odb: $(B)/stamps/global_route $(B)/cts.odb
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
@@ -152,14 +161,15 @@ $(B)/stamps/route: $(B)/stamps/global_route FORCE
 $(B)/route.odb: $(B)/stamps/route $(B)/global_route.odb
 	$(call run,route,timeout $(ROUTE_TIMEOUT) $(OPENROAD) flow/route.tcl)
 
-# Routed slew repair: each net with a load over its slew limit on the
-# extraction (or within ECO_SLEW_MARGIN percent of it) gets a buffer by its
-# far loads, and detailed routing is redone (flow/slew.tcl); with none, the
-# routed database passes on unchanged.
+# Routed slew and hold repair: each net with a load over its slew limit on
+# the extraction (or within ECO_SLEW_MARGIN percent of it) gets a buffer by
+# its far loads, hold is repaired to ROUTED_HOLD_MARGIN ps on the extraction,
+# and the changed nets are routed again (flow/slew.tcl); with nothing to
+# repair, the routed database passes on unchanged.
 export ECO_SLEW_MARGIN ?= 0
 export ECO_SLEW_REROUTE ?= changed
 $(B)/stamps/slew: $(B)/stamps/route FORCE
-	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN) $(ECO_SLEW_REROUTE))
+	$(call stamp,$< $(COMMON) flow/stage_report.tcl flow/slew.tcl $(SDC),$(ROUTE_THREADS) $(ROUTE_ITERATIONS) $(ECO_SLEW_MARGIN) $(ECO_SLEW_REROUTE) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(HOLD_CELLS))
 
 # With nothing to repair the stage copies the routed database, and the copy
 # keeps its date, so the target is touched to stand newer than its stamp
@@ -257,11 +267,22 @@ SIGNOFF_THREADS ?= $(ROUTE_THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/full
 REVISION ?= base
-.PHONY: signoff-level signoff-run signoff-own check-frozen check-frozen-bad
+.PHONY: signoff-level signoff-run signoff-own check-frozen check-frozen-bad release
 signoff:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-level final-final || status=1; \
 	$(MAKE) -k final-signoff-level || status=1; \
+	exit $$status
+
+# Release: make signoff with its sign-off runs recorded, then each level's
+# sign-off against the release bars on the same databases. signoff refuses
+# --record and --release in one run, so each has a run and a folder of its
+# own. Every step runs even when an earlier one fails.
+release:
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_ARGS=--record || status=1; \
+	signoff run signoff/tuamotu_ct.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release || status=1; \
+	signoff run signoff/tuamotu_ct_final.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/final_release || status=1; \
 	exit $$status
 
 signoff-level: $(B)/final.odb $(B)/final.v

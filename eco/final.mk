@@ -30,11 +30,11 @@ $(FINAL_BUILD)/design.json: $(FINAL_BUILD)/stamps/sources
 # outline, pins and power grid come out as the base's.
 FINAL_FLOW := $(FINAL_BUILD)/flow
 FINAL_DIE_WIDTH := 144.720
-# Hold margin of the tree and global-route repairs. final_route_1 repaired
-# hold to 10 ps at global route and read -3.4 ps at FF after extraction, on a
-# crossing path from regs.answer_rdata into axil.axil_rdata: 13.4 ps lost
-# between the estimate and extraction, so the final revision keeps 20 ps.
-FINAL_HOLD_MARGIN := 20
+# Hold margin of the tree and global-route repairs, as the base's. The
+# 13.4 ps that final_route_1 lost between global route's estimate and
+# extraction is repaired on the extraction after routing (flow/slew.tcl),
+# where a 20 ps margin before routing had cost 7,130 hold buffers.
+FINAL_HOLD_MARGIN := 10
 # Planned utilization of the base outline by the final revision (Tuamotu-CT
 # specification, section Final revision), which the floorplan check judges
 # in place of the base's target, since the die is frozen

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/stage_report.tcl
 source $flow_dir/clock_tree.tcl
+source $flow_dir/scan_order.tcl
+source $flow_dir/hold_classes.tcl
 
 read_db $build_dir/place.odb
 read_timing_views
@@ -317,6 +319,18 @@ if {$skew_buffers > 0} {
   }
 }
 
+# Chains by clock leaf
+# Neighbours in a chain stitched at global placement sat on different
+# leaves, and their scan paths took most of the hold buffers of release_2
+# (3,459 of the final revision's 7,345 chains ended on SI pins). The chains
+# are stitched again now that the leaves are known (flow/scan.tcl).
+if {[env_or_default SCAN_ORDER_BY_LEAF 1]} {
+  lassign [scan_restitch] same links
+  set scan_links [format "%-28s %10s" "scan links in one leaf" "$same of $links"]
+} else {
+  set scan_links [format "%-28s %10s" "scan links in one leaf" "not restitched"]
+}
+
 # Timing with the built tree
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -355,6 +369,12 @@ proc sram_slacks {inst_name} {
     lappend result [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
   }
   return $result
+}
+
+# Worst hold slack at the fast corner into the macro's inputs (ps)
+proc sram_hold {inst_name} {
+  set paths [find_timing_paths -scenes fast -path_delay min -to [get_pins $inst_name/* -filter "direction == input"]]
+  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}
 }
 
 proc sram_clock_earlier {buffer} {
@@ -404,7 +424,9 @@ proc sram_clock_undo {buffer move} {
 # 413 ps, and hold repair stopped at -31 ps on their write data.
 set enough [env_or_default SRAM_SLACK_ENOUGH 60]
 set sram_report [open $report_dir/cts_sram_clock.rpt w]
-set line [format "%-44s %8s %8s %8s %8s %8s %8s %s" macro arrival input read arrival input read moves]
+set sram_hold_moves [env_or_default SRAM_HOLD_MOVES 2]
+set sram_hold_margin [env_or_default HOLD_MARGIN 10]
+set line [format "%-44s %8s %8s %8s %8s %8s %8s %8s %8s %8s %s" macro arrival input read hold arrival input read hold moves]
 puts $line
 puts $sram_report $line
 foreach {iterm net} $macro_clock_pins {
@@ -412,7 +434,7 @@ foreach {iterm net} $macro_clock_pins {
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} { error "no clock buffer in front of $name" }
   lassign [sram_slacks $name] input read
-  set before [list [sram_arrival $name] $input $read]
+  set before [list [sram_arrival $name] $input $read [sram_hold $name]]
   set moves {}
   for {set step 0} {$step < 6} {incr step} {
     set worse [expr {min($input, $read)}]
@@ -432,16 +454,49 @@ foreach {iterm net} $macro_clock_pins {
     set input $new_input
     set read $new_read
   }
-  set line [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %s" [string map {core. "" .macro.macro "" .macro ""} $name] \
-    {*}$before [sram_arrival $name] $input $read [expr {[llength $moves] ? [join $moves ,] : "none"}]]
+
+  # Hold at the macro inputs
+  # A macro clocked after the registers that write it needs the difference
+  # as hold delay on every data input: 31 ps on the mean of the base's write
+  # data in release_2, on top of the macro's 50 ps hold time. While both
+  # setup slacks stay at SRAM_SLACK_ENOUGH ps or more, the macro's leaf
+  # buffer moves up the tree, up to SRAM_HOLD_MOVES levels, as long as each
+  # move raises its inputs' hold slack. A macro delayed for setup stays.
+  if {"delay" ni $moves} {
+    for {set step 0} {$step < $sram_hold_moves} {incr step} {
+      set hold [sram_hold $name]
+      if {$hold >= $sram_hold_margin} break
+      set move [sram_clock_earlier $buffer]
+      if {$move eq ""} break
+      lassign [sram_slacks $name] new_input new_read
+      if {min($new_input, $new_read) < $enough || [sram_hold $name] <= $hold} {
+        sram_clock_undo $buffer $move
+        break
+      }
+      lappend moves hold
+      set input $new_input
+      set read $new_read
+    }
+  }
+  set line [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %s" [string map {core. "" .macro.macro "" .macro ""} $name] \
+    {*}$before [sram_arrival $name] $input $read [sram_hold $name] [expr {[llength $moves] ? [join $moves ,] : "none"}]]
   puts $line
   puts $sram_report $line
 }
 close $sram_report
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
+
+# Hold
+# Every endpoint below the margin is classified before repair, in both
+# modes (flow/hold_classes.tcl), and the buffers that each repair adds are
+# counted by name.
+set hold_margin [env_or_default HOLD_MARGIN 10]
+report_hold_classes cts $hold_margin
+set hold_before [inserted_hold_buffers]
+hold_cell_repair $hold_margin
 shift_mode_hold cts 1
+set hold_added [expr {[inserted_hold_buffers] - $hold_before}]
 global_connect
 
 detailed_placement
@@ -452,7 +507,8 @@ check_supplies
 check_constrained
 
 estimate_parasitics -placement
-report_stage cts [list [format "%-28s %10s ps" "shift hold WNS (fast)" [shift_mode_hold cts 0]]]
+report_stage cts [list [format "%-28s %10s ps" "shift hold WNS (fast)" [shift_mode_hold cts 0]] \
+  [format "%-28s %10d" "hold buffers added" $hold_added] $scan_links]
 report_clock_skew -setup -digits 1 > $report_dir/cts_skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.rpt
 report_clock_latency -digits 1 >> $report_dir/cts_skew.rpt

@@ -58,8 +58,10 @@ estimate_parasitics -global_routing
 set setup_args {}
 if {[env_or_default GR_KEEP_BUFFERS 0]} { lappend setup_args -skip_buffer_removal }
 repair_timing -setup -setup_margin [env_or_default ROUTE_SETUP_MARGIN 5] -repair_tns 100 {*}$setup_args
-repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
+set hold_before [inserted_hold_buffers]
+hold_cell_repair [env_or_default HOLD_MARGIN 10]
 set shift_hold [shift_mode_hold global_route 1]
+set hold_added [expr {[inserted_hold_buffers] - $hold_before}]
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental -verbose -congestion_report_file $report_dir/global_route_congestion_repair.rpt {*}[lrange $incremental_args 0 0]
@@ -79,7 +81,9 @@ report_stage global_route [concat \
   [list [format "%-28s %10d" "overflow" $overflow]] \
   [list "" "congestion after the first pass"] $congestion_table \
   [list "" "after repair" [lindex $route_totals end]] \
-  [list [format "%-28s %10s ps" "shift hold WNS (fast)" $shift_hold]]]
+  [list [format "%-28s %10s ps" "shift hold WNS (fast)" $shift_hold]] \
+  [list [format "%-28s %10d" "hold buffers added" $hold_added]] \
+  [list [format "%-28s %10d" "hold buffers in all" [inserted_hold_buffers]]]]
 if {$overflow > $max_overflow} { error "global routing left $overflow overflow (at most $max_overflow accepted)" }
 
 write_db $build_dir/global_route.odb

@@ -1,5 +1,5 @@
-# Routed slew repair on the routed database: the stage between detailed
-# routing and the timing ECO
+# Routed slew and hold repair on the routed database: the stage between
+# detailed routing and the timing ECO
 #
 # Repair before routing judges slew on estimated parasitics, which read the
 # far loads of a long, heavily loaded M2 and M3 net at a third of their
@@ -90,10 +90,23 @@ foreach entry $slew_before {
   dict lappend slew_nets [$net getName] [lindex $entry 0]
 }
 
+# Hold on the extraction
+# Global route's estimate left the final revision's hold up to 13.4 ps
+# short of extraction (final_route_1), which the earlier stages covered with
+# a 20 ps margin and 7,130 buffers. Hold is now repaired here to
+# ROUTED_HOLD_MARGIN ps on the routed database's extraction, in both modes,
+# and only the nets that the repair changes are routed again.
+set routed_hold_margin [env_or_default ROUTED_HOLD_MARGIN 5]
+set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set shift_hold_before [shift_mode_hold slew 0]
+puts [format "routed hold: func %.1f ps, shift %s ps at fast, margin %s ps" $hold_before $shift_hold_before $routed_hold_margin]
+set hold_repair [expr {min($hold_before, $shift_hold_before) < $routed_hold_margin}]
+
 set slew_buffers 0
+set hold_added 0
 set slew_markers 0
 set slew_rerouted 0
-if {[dict size $slew_nets]} {
+if {[dict size $slew_nets] || $hold_repair} {
   set dbu [$block getDbUnitsPerMicron]
   # Global routes of the global-route stage, which the incremental route
   # starts from (as in flow/eco.tcl)
@@ -145,11 +158,27 @@ if {[dict size $slew_nets]} {
     incr slew_buffers
   }
 
+  # Hold repair, after the slew buffers; its buffers' nets are changed nets
+  set old_insts [dict create]
+  foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
+  if {$hold_repair} {
+    hold_cell_repair $routed_hold_margin
+    shift_mode_hold slew 1 $routed_hold_margin
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} continue
+    incr hold_added
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { dict set changed [[$iterm getNet] getName] 1 }
+    }
+  }
+  puts "routed hold: $hold_added buffers added"
+
   # Only the new buffers are placed: every other cell is locked around the
   # legalisation and gets its status back after it
   set statuses [dict create]
   foreach inst [$block getInsts] {
-    if {[string match slew_eco_* [$inst getName]]} continue
+    if {[string match slew_eco_* [$inst getName]] || ![dict exists $old_insts [$inst getName]]} continue
     set status [$inst getPlacementStatus]
     if {$status eq "PLACED"} {
       dict set statuses [$inst getName] $status
@@ -214,7 +243,13 @@ report_stage slew [list \
   [format "%-28s %10d" "nets with wires removed" $slew_rerouted] \
   [format "%-28s %10d" "loads over, after" [llength $slew_after]] \
   [format "%-28s %10d" "loads over the limit, after" $slew_after_limit] \
-  [format "%-28s %10d" "router DRC markers" $slew_markers]]
+  [format "%-28s %10d" "router DRC markers" $slew_markers] \
+  [format "%-28s %10.1f ps" "hold WNS before (fast)" $hold_before] \
+  [format "%-28s %10s ps" "shift hold WNS before" $shift_hold_before] \
+  [format "%-28s %10s ps" "routed hold margin" $routed_hold_margin] \
+  [format "%-28s %10d" "hold buffers added" $hold_added] \
+  [format "%-28s %10s ps" "shift hold WNS (fast)" [shift_mode_hold slew 0]] \
+  [format "%-28s %10d" "hold buffers in all" [inserted_hold_buffers]]]
 foreach entry $slew_after { puts "within the margin after the repair: $entry" }
 if {$slew_markers} {
   file delete $build_dir/slew.odb

@@ -60,14 +60,15 @@ proc report_stage {stage {extra {}}} {
 # pins go untimed and no repair sees them. Held at 1 instead, the same
 # constraints time those paths for hold as the shift mode does: both clocks
 # rise together in either mode, and every port keeps a minimum delay of 0.
-proc shift_mode_hold {stage repair} {
+proc shift_mode_hold {stage repair {margin ""}} {
+  if {$margin eq ""} { set margin [env_or_default HOLD_MARGIN 10] }
   set port [get_ports scan_en]
   unset_case_analysis $port
   set_case_analysis 1 $port
   set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
   puts [format "%s: shift-mode hold WNS at fast %.1f ps" $stage $slack]
-  if {$repair && $slack < [env_or_default HOLD_MARGIN 10]} {
-    repair_timing -hold -hold_margin [env_or_default HOLD_MARGIN 10]
+  if {$repair && $slack < $margin} {
+    hold_cell_repair $margin
     set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
     puts [format "%s: shift-mode hold WNS at fast after repair %.1f ps" $stage $slack]
   }
@@ -109,4 +110,40 @@ proc path_classes {} {
     }
   }
   return $lines
+}
+
+# Hold repair by the cells of HOLD_CELLS, in turn
+# The resizer picks one hold cell itself, by delay per area among the
+# buffers that are not kept out, and inserts it only where setup has room
+# for its whole delay at the slow corner. Each cell of HOLD_CELLS is made the
+# only buffer allowed for one repair, so the slow HB4xp67 goes first and the
+# smaller HB1xp67 then repairs the endpoints with less setup room
+# (Tuamotu-CT specification, section Hold repair). The kit's hold cells stay
+# out of every other repair.
+proc hold_cell_repair {margin} {
+  set cells [env_or_default HOLD_CELLS ""]
+  if {![llength $cells]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set buffers [get_lib_cells {*/BUF* */HB*}]
+  foreach cell $cells {
+    set chosen [get_lib_cells -quiet */$cell]
+    if {![llength $chosen]} { error "hold cell $cell is in no library loaded" }
+    set others [lmap lib_cell $buffers { expr {[get_name $lib_cell] eq $cell ? [continue] : $lib_cell} }]
+    set_dont_use $others
+    unset_dont_use $chosen
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $others
+    set_dont_use $::dont_use_cells
+  }
+}
+
+# Buffers that hold repair inserted, which the resizer names hold*
+proc inserted_hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && ![[$inst getMaster] isSequential]} { incr count }
+  }
+  return $count
 }
