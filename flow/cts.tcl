@@ -426,7 +426,7 @@ set enough [env_or_default SRAM_SLACK_ENOUGH 60]
 set sram_report [open $report_dir/cts_sram_clock.rpt w]
 set sram_hold_moves [env_or_default SRAM_HOLD_MOVES 2]
 set sram_hold_margin [env_or_default HOLD_MARGIN 10]
-set line [format "%-44s %8s %8s %8s %8s %8s %8s %8s %8s %8s %s" macro arrival input read hold arrival input read hold moves]
+set line [format "%-44s %8s %8s %8s %8s %8s %8s %8s %8s %s" macro arrival input read hold arrival input read hold moves]
 puts $line
 puts $sram_report $line
 foreach {iterm net} $macro_clock_pins {
