@@ -70,6 +70,10 @@ proc remove_dangling {nets keep} {
       lappend feeds [[[input_iterm $driver] getNet] getName]
     }
     if {![llength $buffers]} break
+
+    # The nets just taken apart must be estimated again, or the resizer
+    # refuses to start (EST-0104)
+    estimate_parasitics -placement
     remove_buffers {*}$buffers
     foreach name $buffers {
       if {[$block findInst $name] ne "NULL"} { error "buffer $name was not removed" }
