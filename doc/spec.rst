@@ -775,6 +775,15 @@ eight chains, and no chain mixes clocks: chains 0 to 6 are on ``clk`` and chain
 seven ``clk`` chains. In the newest placement they hold 632 or 633 flops each
 and chain 7 holds 163.
 
+The chains are first stitched by position at global placement, in seven
+vertical strips of the ``clk`` flops, up the west half of a strip and down
+its east half. The tree stage stitches them again once the tree stands,
+from strips taken afresh from the placed flops: the flops of one clock leaf
+net follow each other, the leaf groups keep the serpentine order of their
+centres, and the scan ports and their buffers stay where they are. On the
+base this puts about 4,180 of the 4,586 links within one leaf, against
+about 1,810 in the order of global placement.
+
 Clock gates are ``clock_gate`` wrappers around the kit's integrated clock gate.
 Their test enable is ``scan_en``, which makes the gated registers shift in
 shift mode, and their enable is forced high while the domain is in reset. In
@@ -1046,6 +1055,16 @@ uses SLVT for 1,250 cells (2.8%). A project script counts the mix on the placed 
 
 Hold repair
 ~~~~~~~~~~~
+
+Two causes are removed before any cell is added. The scan chains are
+stitched a second time once the clock tree stands, so that neighbours in a
+chain share a leaf wherever the strip allows (section Scan and clock
+gating), because a QN to SI link within one leaf needs no delay at the
+margin and one across leaves needs about 10 ps. Each SRAM's leaf buffer is
+then moved up the tree, up to two levels, while that raises the hold slack
+at the macro's inputs and keeps both its setup slacks at 60 ps or more. A
+macro clocked after the registers that write it would otherwise need the
+difference on top of its flat 50 ps hold time on every data input.
 
 Hold is repaired in three places: in the tree stage and at global route on
 estimated wires, to a margin of 10 ps on both revisions, and after detailed

@@ -49,12 +49,10 @@ FINAL_SKEW_BUFFERS := 3
 # Clock leaf buffers more than this many um from the centre of their
 # registers are moved beside them (final_signoff_1 failed on one such leaf)
 FINAL_LEAF_DISTANCE := 25
-# Overflow accepted at the end of global routing. With the leaf buffers
-# moved (FINAL_LEAF_DISTANCE), the incremental route after the electrical
-# repair left one overflowed M5 edge, which the later incremental route kept
-# (0 after the first pass, 1 of 2,479,327 tracks after repair); detailed
-# routing is judged by its own markers and by signoff's routing check.
-FINAL_GR_MAX_OVERFLOW := 1
+# Overflow accepted at the end of global routing: none, as on the base.
+# Release 1.1 accepted one overflowed M5 edge here; with a fifth of its hold
+# buffers, final_route_8 ended global routing with none.
+FINAL_GR_MAX_OVERFLOW := 0
 # Setup repair at global route keeps its buffers: in release_1 it removed
 # one and merged a 42-load branch into a 49-load net, whose 91 loads then
 # read 0.378 ns of slew once routed (run records release_1 and final_route_5)

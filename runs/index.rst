@@ -319,3 +319,33 @@ the stage was not reached.
      - 0
      - 59,373 (no taps)
      - 7,323.3
+   * - route_10
+     - base (``b5fecb7``), flow of ``c19464f`` from release_2's placement
+     - final database and GDS (hold repaired at its causes: 543 hold cells against 3,167)
+     - +15.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 41,258 (no taps)
+     - 5,515.7
+   * - signoff_7
+     - base, layout of route_10
+     - whole signoff run: SIGNOFF FAIL on rebuilt (views not yet renewed) and record (area and wire length moved over 2%); every other check passes
+     - +15.7
+     - 0
+     - +6.4
+     - \-
+     - 0
+     - 41,258 (no taps)
+     - 5,515.7
+   * - final_route_8
+     - final revision (``b5fecb7`` and eco/final/rtl.patch), flow of ``c19464f`` from release_2's placement
+     - global route (1,021 hold cells against about 7,500, no overflow); detailed routing running
+     - -1.8
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 52,939 (no taps)
+     - 6,892.1

@@ -273,6 +273,55 @@ Its views in views/tuamotu_ct_final/ come from final_route_7 and equal the
 ones that release_2 built (rebuilt, 5 of 5 items). Release 1.0 holds
 final_route_4's.
 
+Hold repair after release 1.1
+-----------------------------
+
+Release 1.1 spent most of its hold cells on causes that a buffer does not
+need to fix. The flow now removes them first (Tuamotu-CT specification,
+section Hold repair): the tree stage stitches the scan chains again by
+clock leaf, moves each SRAM's clock up the tree while that helps its input
+hold and setup keeps 60 ps, and repairs what is left with HB4xp67 and then
+HB1xp67 in LVT. Both revisions repair to 10 ps before routing, and the slew
+stage repairs hold again on the routed extraction, to 5 ps, routing only
+the changed nets. The run records hold_classes_1 and hold_correlation_1 give
+the classes of hold endpoints in release_2 and why the final revision's
+20 ps margin bought little.
+
+Release 1.2 has not been run. The figures below come from development runs
+route_10 and final_route_8 (flow of commit `c19464f`), which rebuilt both
+layouts from release_2's placement in the build folder of the working tree,
+with the pinned thread counts. They are not from a clean checkout, and the
+final revision's run had not finished when this was written.
+
+| Figure | Base, release_2 | Base, route_10 | Final, release_2 | Final, final_route_8 |
+|---|---|---|---|---|
+| Hold cells, every stage | 3,167 | **543** (target 1,000) | 7,504 | **1,021** after global route (target 1,500) |
+| Cells without taps and fill | 43,879 | 41,258 | 59,373 | 52,939 after global route (target 54,000) |
+| Standard-cell area (um2, without taps) | 5,690.6 | 5,515.7 | 7,323.3 | 6,892.1 after global route |
+| Placed utilization (cells with taps over the free core) | 54.2% | 52.6% | 69.3% | 65.3% after global route |
+| Global-route overflow | 0 | 0 | 1 (accepted) | **0** |
+| Setup WNS at SS, flow's final report | +1.8 ps | +15.7 ps | +3.5 ps | not reached |
+| Hold WNS at FF, flow's final report | +2.5 ps | +5.9 ps | +4.0 ps | not reached |
+
+The final revision's utilization by the netlist, the project's measure
+(synthesized area times 1.13 over the free core), is 62.2% in both, since
+RTL and synthesis are unchanged. The synthesized area alone is 55.0% of the
+free core, which is the requirements' "near 55%".
+
+The base's new layout went through `make signoff-level` (signoff_7, run
+record route_10). Every check that judges the layout passed: slack with
++15.7 ps of setup and +6.4 ps of hold (release_2: +1.8 and +1.5), clocks
+with 42.2 ps of clock-pin slew at TT (release_2: 58.5), electrical, drc,
+lvs, power (102.16 mW at TT against 102.28), ir, gatesim and mutants. The
+verdict was SIGNOFF FAIL on two checks that compare with committed files:
+rebuilt, because the committed Liberty views were still release_2's (they
+are now renewed from route_10, and `--only rebuilt` passes), and record,
+because cell area and wire length fell by more than 2% of the recorded
+figures, which `make release` records before its release run. The
+project's own checks passed, the scan shift simulation through the chains
+stitched by leaf among them. The final revision has not been through
+sign-off on its new layout, and its committed views are still release_2's.
+
 Status
 ------
 
@@ -303,10 +352,20 @@ not the source itself, so a difference between Yosys's and a simulator's
 reading of the SystemVerilog would not be seen. No `make signoff` has run
 at that commit.
 
-Open: the items listed under Release 1.1 (the final revision's accepted
-global-route overflow, the two mutant survivors, F1's window, thin
-margins, the routed slew stage's stop not seen failing). signoff/pending is
-empty, and no item is a 'tool:' row.
+Open: the items listed under Release 1.1 (the two mutant survivors, F1's
+window, the routed slew stage's stop not seen failing). The final
+revision's accepted global-route overflow is removed from the flow
+(`FINAL_GR_MAX_OVERFLOW` is 0), because final_route_8 ended global routing
+with none, and the thin margins of release 1.1 are wider on the base's new
+layout (see Hold repair after release 1.1). Release 1.2 is open: the clean
+`make release` of both levels, the final revision's new layout through
+sign-off and its renewed views, and its standard-cell power. Two classes of
+hold endpoint are left to buffers: flop-to-flop paths between leaves (about
+335 endpoints on each level before repair, 27 ps short on 30 ps of skew),
+and the final revision's ring write data, whose macros are clocked later by
+a delay buffer for input setup. The routed hold repair's second detailed
+route costs about 35 minutes on the base. signoff/pending is empty, and no
+item is a 'tool:' row.
 
 Using it
 --------
@@ -323,6 +382,7 @@ Debian's `rumur`.
 | `make final` | clock tree, global and detailed routing (12 threads), the routed slew stage, the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
 | `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv; signoff refuses `--record` with `--release`, so a release run is a `signoff run --release` of its own) |
 | `make signoff-level`, `make final-signoff-level` | the same for one level |
+| `make release` | the release from a clean checkout: `make signoff` with `--record`, then `signoff run --release` on each level's databases, each in its own folder |
 | `make check-frozen`, `make check-frozen-bad` | the final revision's die, core, rows, pins and supply shapes against the base's final database, and its nine bad cases |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
 | `make final-picture` | the layout picture of the final database |
