@@ -7,8 +7,8 @@ of the working tree, 4 threads and 8 for detailed routing. It differs from
 release_2's settings in the hold margin before routing, 10 ps instead of
 20, and in everything that route_10 describes. It still ran with
 ``FINAL_GR_MAX_OVERFLOW`` at 1, which only lets the incremental routes go on
-past congestion; the stage ended with none, and commit after this run sets
-it to 0, as on the base.
+past congestion; the stage ended with none, and commit ``6e883ef`` sets it
+to 0, as on the base.
 
 Tree stage
 ----------

@@ -31,9 +31,10 @@ Tree stage
 
 The chain stitching put 4,177 of the 4,586 chain links within one clock
 leaf, against 1,812 before, and removed 16 placement buffers that had
-driven scan inputs only. The ring macros moved up two tree levels, from
+driven scan inputs only. The three ring macros moved up two tree levels, from
 about 340 to 270 ps of insertion at SS, which took their inputs' hold from
--34 to +12 ps while their input setup kept over 100 ps. Before hold repair,
+between -42 and -32 ps to between +6 and +14 ps, while their input setup
+kept over 100 ps. Before hold repair,
 at the 10 ps margin:
 
 .. code-block:: text
