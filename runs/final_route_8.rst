@@ -71,3 +71,30 @@ release_2 ended with one overflowed M5 edge.
    * - Global-route overflow
      - 1
      - 0
+
+Detailed route
+--------------
+
+Detailed routing ended with no marker in 5,469 s at 8 threads (markers
+16,707 after the first iteration, 0 after the sixth). On its extraction:
+
+.. code-block:: text
+
+   setup WNS (slow)                  -41.3 ps
+   setup TNS (slow)                -1003.5 ps
+   hold WNS (fast)                     4.6 ps
+   setup, drain-group select         -41.3 ps, 46 endpoints failing
+   setup, SRAM inputs                -13.4 ps, 2 endpoints failing
+   setup, register to register       -11.3 ps, 76 endpoints failing
+
+Release_2's detailed route read -39.1 ps with -541.9 ps of TNS, which the
+threshold-voltage ECO took to +3.5 ps. The worst class is again the group
+select into ``core.liveness.group_bits``, whose fan-in crosses the
+pending-table channels. TNS is about twice release_2's, so whether the swap
+ECO closes this layout is not known yet.
+
+The slew stage read +4.6 ps of hold in the functional mode and +8.0 ps in
+shift mode, inserted one HB4xp67 for the 5 ps margin and started its
+detailed route of the changed nets. It, the ECO, the final database, the
+views and sign-off had not run when this record was written, and the
+session's end stops the run.

@@ -341,11 +341,11 @@ the stage was not reached.
      - 5,515.7
    * - final_route_8
      - final revision (``b5fecb7`` and eco/final/rtl.patch), flow of ``c19464f`` from release_2's placement
-     - global route (1,021 hold cells against about 7,500, no overflow); detailed routing running
-     - -1.8
+     - detailed route (1,021 hold cells against 7,504; no overflow at global route, no marker); the slew stage's route was stopped by the session's end
+     - -41.3
+     - -1,004
+     - +4.6
      - 0
-     - +10.0
      - 0
-     - \-
      - 52,939 (no taps)
      - 6,892.1

@@ -290,8 +290,9 @@ the classes of hold endpoints in release_2 and why the final revision's
 Release 1.2 has not been run. The figures below come from development runs
 route_10 and final_route_8 (flow of commit `c19464f`), which rebuilt both
 layouts from release_2's placement in the build folder of the working tree,
-with the pinned thread counts. They are not from a clean checkout, and the
-final revision's run had not finished when this was written.
+with the pinned thread counts. They are not from a clean checkout. The
+final revision's run reached detailed routing with no marker, and its slew
+stage, ECO, sign-off and views were stopped by the end of the session.
 
 | Figure | Base, release_2 | Base, route_10 | Final, release_2 | Final, final_route_8 |
 |---|---|---|---|---|
@@ -300,6 +301,7 @@ final revision's run had not finished when this was written.
 | Standard-cell area (um2, without taps) | 5,690.6 | 5,515.7 | 7,323.3 | 6,892.1 after global route |
 | Placed utilization (cells with taps over the free core) | 54.2% | 52.6% | 69.3% | 65.3% after global route |
 | Global-route overflow | 0 | 0 | 1 (accepted) | **0** |
+| Setup WNS at SS, detailed route (before the ECO) | -18.1 ps | -20.1 ps | -39.1 ps | -41.3 ps (TNS -1,004 against -542) |
 | Setup WNS at SS, flow's final report | +1.8 ps | +15.7 ps | +3.5 ps | not reached |
 | Hold WNS at FF, flow's final report | +2.5 ps | +5.9 ps | +4.0 ps | not reached |
 
