@@ -96,3 +96,16 @@ Each is in the tree stage (flow/cts.tcl) unless named:
   for what setup leaves (Tuamotu-CT specification, section Hold repair).
 - Both revisions repair to 10 ps before routing, and hold is repaired
   again on the extraction after detailed routing (flow/slew.tcl).
+
+Failing inputs
+--------------
+
+The report stops rather than print a zero: it was seen to fail with no
+design loaded (``hold classes: no design loaded``), with a database but no
+timing views (``hold classes: no slow corner``), and with a path whose JSON
+report had been emptied (``hold path end: no crpr in its JSON report``),
+after which ``scan_en`` read back 0 and no report file was written.
+scripts/hold_cells.py, which gives the hold cells' figures in the
+specification, was seen to exit 1 on a wrong ``FLOW_HOME``, on a LEF without
+the chosen cell, on a cut-off GDS or Liberty file and on a table with a
+value missing.
