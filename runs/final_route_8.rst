@@ -95,6 +95,5 @@ ECO closes this layout is not known yet.
 
 The slew stage read +4.6 ps of hold in the functional mode and +8.0 ps in
 shift mode, inserted one HB4xp67 for the 5 ps margin and started its
-detailed route of the changed nets. It, the ECO, the final database, the
-views and sign-off had not run when this record was written, and the
-session's end stops the run.
+detailed route of the changed nets. The run was stopped there, before
+the ECO, the final database, the views and sign-off.

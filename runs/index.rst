@@ -341,7 +341,7 @@ the stage was not reached.
      - 5,515.7
    * - final_route_8
      - final revision (``b5fecb7`` and eco/final/rtl.patch), flow of ``c19464f`` from release_2's placement
-     - detailed route (1,021 hold cells against 7,504; no overflow at global route, no marker); the slew stage's route was stopped by the session's end
+     - detailed route (1,021 hold cells against 7,504; no overflow at global route, no marker); stopped in the slew stage's detailed route
      - -41.3
      - -1,004
      - +4.6

@@ -291,8 +291,8 @@ Release 1.2 has not been run. The figures below come from development runs
 route_10 and final_route_8 (flow of commit `c19464f`), which rebuilt both
 layouts from release_2's placement in the build folder of the working tree,
 with the pinned thread counts. They are not from a clean checkout. The
-final revision's run reached detailed routing with no marker, and its slew
-stage, ECO, sign-off and views were stopped by the end of the session.
+final revision's run reached detailed routing with no marker, and it was
+stopped in its slew stage, before the ECO, sign-off and views.
 
 | Figure | Base, release_2 | Base, route_10 | Final, release_2 | Final, final_route_8 |
 |---|---|---|---|---|
@@ -334,7 +334,8 @@ and release runs on the databases of one `make signoff` from a clean
 checkout (release_2; the sign-off runs were started by hand in that build,
 since signoff refuses `--record` with `--release` in one run),
 the clock tree's skew and crossing, the hand-off views of both revisions
-(committed views equal the build on both), the final revision's lock,
+(committed views equal release_2's build on both; the base's Liberty views
+have since been renewed from route_10), the final revision's lock,
 design and bench checks (in `make ci`), its clock slew, its routed slew,
 and the project's comparison of the two final databases (die, core, rows,
 every pin and the supply shapes, failing on each of nine faults).
