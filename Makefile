@@ -267,7 +267,7 @@ SIGNOFF_THREADS ?= $(ROUTE_THREADS)
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/full
 REVISION ?= base
-.PHONY: signoff-level signoff-run signoff-own check-frozen check-frozen-bad release
+.PHONY: signoff-level signoff-run signoff-own check-frozen check-frozen-bad release release-base
 signoff:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-level final-final || status=1; \
@@ -277,12 +277,19 @@ signoff:
 # Release: make signoff with its sign-off runs recorded, then each level's
 # sign-off against the release bars on the same databases. signoff refuses
 # --record and --release in one run, so each has a run and a folder of its
-# own. Every step runs even when an earlier one fails.
+# own. The base's two runs follow its layout while the final revision's
+# layout is still being built. Every step runs even when an earlier one fails.
 release:
 	@status=0; \
-	$(MAKE) signoff SIGNOFF_ARGS=--record || status=1; \
-	signoff run signoff/tuamotu_ct.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/release || status=1; \
+	$(MAKE) -k -j2 release-base final-final || status=1; \
+	$(MAKE) -k final-signoff-level SIGNOFF_ARGS=--record || status=1; \
 	signoff run signoff/tuamotu_ct_final.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/final_release || status=1; \
+	exit $$status
+
+release-base:
+	@status=0; \
+	$(MAKE) -k signoff-level SIGNOFF_ARGS=--record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff/release || status=1; \
 	exit $$status
 
 signoff-level: $(B)/final.odb $(B)/final.v
