@@ -341,11 +341,21 @@ the stage was not reached.
      - 5,515.7
    * - final_route_8
      - final revision (``b5fecb7`` and eco/final/rtl.patch), flow of ``c19464f`` from release_2's placement
-     - detailed route (1,021 hold cells against 7,504; no overflow at global route, no marker); stopped in the slew stage's detailed route
-     - -41.3
-     - -1,004
-     - +4.6
+     - final database and GDS (1,022 hold cells against 7,504; no overflow at global route, no marker); slew stage, ECO and finish in the next session
+     - +0.5
+     - 0
+     - +5.8
      - 0
      - 0
-     - 52,939 (no taps)
-     - 6,892.1
+     - 52,941 (no taps)
+     - 6,892.3
+   * - final_signoff_3
+     - final revision, layout of final_route_8
+     - whole signoff run: SIGNOFF FAIL on record alone (area and wire length moved over 2%); every other check passes, rebuilt with the renewed views
+     - +0.5
+     - 0
+     - +5.8
+     - \-
+     - 0
+     - 52,941 (no taps)
+     - 6,892.3
