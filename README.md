@@ -287,42 +287,42 @@ the changed nets. The run records hold_classes_1 and hold_correlation_1 give
 the classes of hold endpoints in release_2 and why the final revision's
 20 ps margin bought little.
 
-Release 1.2 has not been run. The figures below come from development runs
-route_10 and final_route_8 (flow of commit `c19464f`), which rebuilt both
-layouts from release_2's placement in the build folder of the working tree,
-with the pinned thread counts. They are not from a clean checkout. The
-final revision's run reached detailed routing with no marker, and it was
-stopped in its slew stage, before the ECO, sign-off and views.
+The figures below come from development runs route_10 and final_route_8
+(flow of commit `c19464f`), which rebuilt both layouts from release_2's
+placement in the build folder of the working tree, with the pinned thread
+counts. They are not from a clean checkout; the clean run of release 1.2
+is under way and its figures will replace these.
 
 | Figure | Base, release_2 | Base, route_10 | Final, release_2 | Final, final_route_8 |
 |---|---|---|---|---|
-| Hold cells, every stage | 3,167 | **543** (target 1,000) | 7,504 | **1,021** after global route (target 1,500) |
-| Cells without taps and fill | 43,879 | 41,258 | 59,373 | 52,939 after global route (target 54,000) |
-| Standard-cell area (um2, without taps) | 5,690.6 | 5,515.7 | 7,323.3 | 6,892.1 after global route |
-| Placed utilization (cells with taps over the free core) | 54.2% | 52.6% | 69.3% | 65.3% after global route |
+| Hold cells, every stage | 3,167 | **543** (target 1,000) | 7,504 | **1,022** (target 1,500) |
+| Cells without taps and fill | 43,879 | 41,258 | 59,373 | **52,941** (target 54,000) |
+| Standard-cell area (um2, without taps) | 5,690.6 | 5,515.7 | 7,323.3 | 6,892.3 |
 | Global-route overflow | 0 | 0 | 1 (accepted) | **0** |
 | Setup WNS at SS, detailed route (before the ECO) | -18.1 ps | -20.1 ps | -39.1 ps | -41.3 ps (TNS -1,004 against -542) |
-| Setup WNS at SS, flow's final report | +1.8 ps | +15.7 ps | +3.5 ps | not reached |
-| Hold WNS at FF, flow's final report | +2.5 ps | +5.9 ps | +4.0 ps | not reached |
+| Setup WNS at SS, sign-off | +1.8 ps | +15.7 ps (signoff_7) | +3.5 ps | +0.5 ps (final_signoff_3) |
+| Hold WNS at FF, sign-off | +1.5 ps | +6.4 ps | +4.5 ps | +5.8 ps |
+| Standard-cell power at TT, bench, macros included | 102.28 mW | 102.16 mW | 104.32 mW | 104.09 mW |
 
 The final revision's utilization by the netlist, the project's measure
 (synthesized area times 1.13 over the free core), is 62.2% in both, since
 RTL and synthesis are unchanged. The synthesized area alone is 55.0% of the
 free core, which is the requirements' "near 55%".
 
-The base's new layout went through `make signoff-level` (signoff_7, run
-record route_10). Every check that judges the layout passed: slack with
-+15.7 ps of setup and +6.4 ps of hold (release_2: +1.8 and +1.5), clocks
-with 42.2 ps of clock-pin slew at TT (release_2: 58.5), electrical, drc,
-lvs, power (102.16 mW at TT against 102.28), ir, gatesim and mutants. The
-verdict was SIGNOFF FAIL on two checks that compare with committed files:
-rebuilt, because the committed Liberty views were still release_2's (they
-are now renewed from route_10, and `--only rebuilt` passes), and record,
-because cell area and wire length fell by more than 2% of the recorded
-figures, which `make release` records before its release run. The
-project's own checks passed, the scan shift simulation through the chains
-stitched by leaf among them. The final revision has not been through
-sign-off on its new layout, and its committed views are still release_2's.
+Both new layouts went through a whole `signoff run` (signoff_7 on the
+base, final_signoff_3 on the final revision; run records route_10 and
+final_route_8). Every check that judges a layout passed on both: slack,
+clocks, electrical, drc, lvs, power, ir, gatesim, mutants, and on the final
+revision frozen. The base's verdict was SIGNOFF FAIL on rebuilt, because
+the committed Liberty views were still release_2's (they are now renewed
+from route_10, and `--only rebuilt` passes), and on record; the final
+revision's, with its Liberty views renewed from final_route_8, on record
+alone. Record fails because cell area and wire length fell by more than 2%
+of the recorded figures, which `make release` records before its release
+run. The base's own checks passed on route_10, the scan shift simulation
+through the chains stitched by leaf among them; the final revision's own
+checks were not run on final_route_8. The final revision's threshold-voltage
+ECO met setup with 0.5 ps to spare, 3.0 ps thinner than release_2's.
 
 Status
 ------
@@ -334,8 +334,8 @@ and release runs on the databases of one `make signoff` from a clean
 checkout (release_2; the sign-off runs were started by hand in that build,
 since signoff refuses `--record` with `--release` in one run),
 the clock tree's skew and crossing, the hand-off views of both revisions
-(committed views equal release_2's build on both; the base's Liberty views
-have since been renewed from route_10), the final revision's lock,
+(committed views equal release_2's build on both; the Liberty views have
+since been renewed from route_10 and final_route_8), the final revision's lock,
 design and bench checks (in `make ci`), its clock slew, its routed slew,
 and the project's comparison of the two final databases (die, core, rows,
 every pin and the supply shapes, failing on each of nine faults).
@@ -359,10 +359,11 @@ Open: the items listed under Release 1.1 (the two mutant survivors, F1's
 window, the routed slew stage's stop not seen failing). The final
 revision's accepted global-route overflow is removed from the flow
 (`FINAL_GR_MAX_OVERFLOW` is 0), because final_route_8 ended global routing
-with none, and the thin margins of release 1.1 are wider on the base's new
-layout (see Hold repair after release 1.1). Release 1.2 is open: the clean
-`make release` of both levels, the final revision's new layout through
-sign-off and its renewed views, and its standard-cell power. Two classes of
+with none. The base's new layout has wider margins than release 1.1's,
+while the final revision's setup at SS is thinner, +0.5 ps against +3.5
+(see Hold repair after release 1.1). Release 1.2 is open: the clean
+`make release` of both levels, which also runs the final revision's own
+checks on its new layout. Two classes of
 hold endpoint are left to buffers: flop-to-flop paths between leaves (about
 335 endpoints on each level before repair, 27 ps short on 30 ps of skew),
 and the final revision's ring write data, whose macros are clocked later by
@@ -385,7 +386,7 @@ Debian's `rumur`.
 | `make final` | clock tree, global and detailed routing (12 threads), the routed slew stage, the threshold-voltage ECO, fill, final database, netlist, DEF and GDS |
 | `make signoff` | from a clean checkout, both levels: the two layouts up to GDS side by side, then for each the whole `signoff` run, the project's own checks and the hand-off views, the final revision after the base; outside CI (`SIGNOFF_ARGS=--record` records runs/signoff.csv; signoff refuses `--record` with `--release`, so a release run is a `signoff run --release` of its own) |
 | `make signoff-level`, `make final-signoff-level` | the same for one level |
-| `make release` | the release from a clean checkout: `make signoff` with `--record`, then `signoff run --release` on each level's databases, each in its own folder |
+| `make release` | the release from a clean checkout: `make signoff` with `--record`, then `signoff run --release` on each level's databases, each in its own folder; the base's two runs follow its layout while the final revision's is still being built |
 | `make check-frozen`, `make check-frozen-bad` | the final revision's die, core, rows, pins and supply shapes against the base's final database, and its nine bad cases |
 | `make check-floorplan` | utilization, outline, macros, keep-outs, pin sides, reserved M7 tracks and scan chains on the placed database |
 | `make final-picture` | the layout picture of the final database |
