@@ -219,15 +219,15 @@ block's share is 3% of the supply on each rail, measured from its M9 pins, with
 at the activity of the sustained bench workload. The top must hold its own
 drop to the block's pins within what the chip's budget leaves after that 3%.
 
-The signed-off base (run signoff_5, on the layout of run route_8, and again
-in release_1 on the same layout) measured 1.00% (7.0 mV) on VDD and 1.28%
-(9.0 mV) on VSS of the 3%, so the block uses well under half its share. The hand-off's own IR reports (``make views``)
-give a second figure from the same layout at TT, with the cells at a uniform
-activity of 0.2 transitions a cycle. The sign-off figure is the one that
-counts. The final revision's layout (runs final_route_4 and release_1) measured
-0.99% (6.9 mV) on VDD and 1.28% (8.9 mV) on VSS in release_1, whose
-sign-off of the final revision failed on the slew of one data net, so that
-figure is not a signed-off one.
+The signed-off base of release 1.2 (run release_3) measured 1.00% (7.0 mV)
+on VDD and 1.28% (9.0 mV) on VSS of the 3%, so the block uses well under
+half its share; release 1.1's base (release_1, the layout of release_2)
+measured the same. The
+hand-off's own IR reports (``make views``) give a second figure from the
+same layout at TT, with the cells at a uniform activity of 0.2 transitions
+a cycle. The sign-off figure is the one that counts. The signed-off final
+revision of release 1.2 (release_3) measured 0.99% (6.9 mV) on VDD and
+1.28% (8.9 mV) on VSS.
 
 Scan
 ----

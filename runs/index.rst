@@ -359,3 +359,23 @@ the stage was not reached.
      - 0
      - 52,941 (no taps)
      - 6,892.3
+   * - release_3 (base)
+     - base (``b5fecb7``), flow of ``7854247``
+     - ``make release`` from a clean checkout: layout (route_10's, the same bytes), own checks, views; ``signoff run --record`` PASS (29 checks), ``--release`` PASS (30)
+     - +15.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 41,258 (no taps)
+     - 5,515.7
+   * - release_3 (final)
+     - final revision (``b5fecb7`` and eco/final/rtl.patch), flow of ``7854247``
+     - the same ``make release``: layout (final_route_8's figures and views; one tree buffer mirrored otherwise), own checks, views; ``signoff run --record`` PASS (30 checks), ``--release`` PASS (31)
+     - +0.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 52,941 (no taps)
+     - 6,892.3

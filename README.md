@@ -12,17 +12,114 @@ gets one 32-bit decision, in acceptance order, at one descriptor every two
 clocks. The block is one flat level in ASAP7 at 1.06 GHz, with eleven SRAM
 macros, configured over AXI4-Lite.
 
-![Final layout of the base by unit](runs/images/route_8_units.png)
+![Final layout of the base by unit](runs/images/route_10_units.png)
 
-The picture is the signed-off layout of the base (runs route_8, route_9,
-release_1 and release_2, which are the same layout; RTL commit `b5fecb7`), drawn by `make
-units-picture`: the eight pending-table macros in two tiers in the east, the
-ring's three macros in the south-west, 144.72 x 202.608 um. Registers are
-coloured by unit and pins by interface. Flattening keeps unit names only on
-registers, so combinational logic, the clock tree and repair buffers are
-grey. The final revision keeps this die, its pins and its power grid
-(runs/images/final_route_6_units.png, which is also final_route_7's and
-release_2's).
+The picture is the signed-off layout of release 1.2's base (runs route_10
+and release_3, which are the same layout; RTL commit `b5fecb7`), drawn by
+`make units-picture`: the eight pending-table macros in two tiers in the
+east, the ring's three macros in the south-west, 144.72 x 202.608 um.
+Registers are coloured by unit and pins by interface. Flattening keeps unit
+names only on registers, so combinational logic, the clock tree and repair
+buffers are grey. The final revision keeps this die, its pins and its power
+grid (runs/images/release_3_final_units.png). Release 1.1's layouts are in
+runs/images/route_8_units.png and final_route_6_units.png.
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section (tag `release-1.2`). It recovers the area
+and power that hold repair spent on causes a buffer need not fix (section
+Hold repair after release 1.1); RTL, pins, die and power grid are release
+1.1's. Its figures come from run release_3 (run record runs/release_3.rst):
+`make release` in a fresh clone of commit `7854247` with an empty build
+folder built both levels from synthesis to their final databases, ran the
+whole `signoff run` with `--record` on each, the project's own checks and
+the hand-off views, and then `signoff run --release` on each level's
+databases, in one command. During the run, before the final revision's
+sign-off, the clone was brought forward to `40eee1a`, which added run
+records and the final revision's Liberty views renewed from final_route_8;
+no input of any stage changed. After `40eee1a`, the release adds only
+documents: a README commit written during the run, and the release commit
+with runs/signoff.csv as the recorded runs wrote it, the run record, its
+index rows, the final revision's layout picture and this README.
+
+| Level | `signoff run --record` (release_3) | `signoff run --release` (release_3) |
+|---|---|---|
+| `tuamotu_ct` (base) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 checks passed |
+| `tuamotu_ct_final` (admission limits) | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 checks passed |
+
+Both levels are signed off, and their own checks pass. The base's
+databases are the same bytes as route_10's; the final revision's stage
+reports and views are the same as final_route_8's, while its databases
+differ in bytes from the tree stage on (one useful-skew buffer's
+orientation; see Open items in release 1.2).
+
+Targets of the hold-repair job, from release_3 (release_2 beside):
+
+| Figure | Target | Base, release_2 | Base, release_3 | Final, release_2 | Final, release_3 |
+|---|---|---|---|---|---|
+| Hold cells, every stage | base 1,000, final 1,500 | 3,167 | **543** | 7,504 | **1,022** |
+| of them inserted by the tree stage | | 3,036 | 507 | 7,345 | 1,003 |
+| Cells without taps and fill | final 54,000 | 43,879 | 41,258 | 59,373 | **52,941** |
+| Standard-cell area without taps (um2) | | 5,690.6 | 5,515.7 | 7,323.3 | 6,892.3 |
+| Placed utilization (cells with taps over the free core) | | 54.2% | 52.6% | 69.3% | 65.3% |
+| Utilization by the netlist (synthesized area x 1.13 over the free core) | | 50.9% | 50.9% | 62.2% | 62.2% |
+| Global-route overflow | 0 | 0 | 0 | 1 (accepted) | **0** |
+| Standard-cell power at TT, bench, macros included (mW) | before and after | 102.28 | **102.16** | 104.32 | **104.09** |
+| of it leakage (mW) | | 1.525 | 1.518 | 1.566 | 1.577 |
+| Wire length (um) | | 418,366 | 407,988 | 506,881 | 475,033 |
+
+The requirements ask for a utilization near 55%: the final revision's
+synthesized area alone is 55.0% of the free core, which the flow's factor
+of 1.13 for placement growth takes to the 62.2% that its floorplan check
+plans; placed, with the tree, repair and taps, it is 65.3%.
+
+Slack at sign-off, release_3 against release 1.1 (release_2), in ps:
+
+| Mode, corner | Base setup 1.1 | Base setup 1.2 | Base hold 1.1 | Base hold 1.2 | Final setup 1.1 | Final setup 1.2 | Final hold 1.1 | Final hold 1.2 |
+|---|---|---|---|---|---|---|---|---|
+| func, SS | +1.8 | **+15.7** | +5.0 | +7.0 | +3.5 | **+0.5** | +9.1 | +17.4 |
+| func, TT | +148.4 | +152.7 | +5.3 | +8.4 | +130.8 | +124.5 | +7.7 | +10.6 |
+| func, FF | +208.4 | +208.1 | +1.5 | **+6.4** | +184.1 | +173.8 | +4.5 | **+5.8** |
+| shift, SS | +7,448.6 | +7,446.7 | +5.0 | +7.0 | +7,496.9 | +7,484.4 | +9.1 | +17.4 |
+| shift, TT and FF | over 7,500 | over 7,500 | as func | as func | over 7,500 | over 7,500 | as func | as func |
+
+Every slack is at or above 0 with no target relaxed. The final revision's
+setup at SS is 3.0 ps thinner than in release 1.1: its threshold-voltage
+ECO met the drain-group select with 0.5 ps to spare.
+
+Clocks, from the project's clock report and signoff's clocks check:
+
+| Figure | Limit | Base 1.1 | Base 1.2 | Final 1.1 | Final 1.2 |
+|---|---|---|---|---|---|
+| Skew over the `clk` registers, SS | 60 ps | 47.5 | 48.8 | 44.8 | 35.5 |
+| Insertion, at most | 400 ps | 357.7 | 349.4 | 369.9 | 368.8 |
+| Crossing registers `clk` - `axi_clk`, SS | 15 ps | 11.9 | 4.0 | -10.2 | -7.4 |
+| Clock-pin slew at TT (signoff) | 60 ps | 58.5 | 42.2 | 34.9 | 34.7 |
+
+Views shipped are those of release 1.1's list. The committed Liberty views
+at SS, TT and FF were renewed from route_10 and final_route_8, and
+release_3's builds are the same bytes (rebuilt, 5 of 5 items on each
+level); the LEF abstract and pin order are release 1.1's, unchanged.
+
+Open items in release 1.2:
+
+- The final revision's tree stage did not repeat exactly at its pinned
+  thread count: one useful-skew buffer (`skew_8_214758`) was placed
+  mirrored (FN) in final_route_8 and unmirrored (N) in release_3, with the
+  same stamps. Every stage report, the hand-off views and the sign-off
+  figures were the same in both, but the databases differ in bytes from
+  the tree stage on. The cause has not been found.
+- Two classes of hold endpoint are left to buffers: flop-to-flop paths
+  between clock leaves (about 335 endpoints on each level before repair,
+  27 ps short on 30 ps of skew) and the final revision's ring write data,
+  whose macros are clocked later by a delay buffer for input setup.
+- The final revision's setup margin at SS is 0.5 ps.
+- The routed hold repair's second detailed route costs 30 to 40 minutes on
+  each level.
+- From release 1.1, unchanged: the two mutant survivors (rtl/ct_axil.sv
+  line 98, rtl/ct_walker.sv line 70), F1's window, and the routed slew
+  stage's stop not seen failing on a bad input.
 
 Release 1.1
 -----------
@@ -290,8 +387,8 @@ the classes of hold endpoints in release_2 and why the final revision's
 The figures below come from development runs route_10 and final_route_8
 (flow of commit `c19464f`), which rebuilt both layouts from release_2's
 placement in the build folder of the working tree, with the pinned thread
-counts. They are not from a clean checkout; the clean run of release 1.2
-is under way and its figures will replace these.
+counts. Release 1.2's clean run (release_3, section Release 1.2) gave the
+same figures on both levels.
 
 | Figure | Base, release_2 | Base, route_10 | Final, release_2 | Final, final_route_8 |
 |---|---|---|---|---|
@@ -327,49 +424,43 @@ ECO met setup with 0.5 ps to spare, 3.0 ps thinner than release_2's.
 Status
 ------
 
+Figures in this section come from run release_3 (release 1.2) unless
+named.
+
 Closed: the specification and interface, the three protocol models, the
 full-size RTL (frozen), the reference model and the twelve-run testbench,
-the four-state check, scan, the flow from RTL to GDS, both levels' sign-off
-and release runs on the databases of one `make signoff` from a clean
-checkout (release_2; the sign-off runs were started by hand in that build,
-since signoff refuses `--record` with `--release` in one run),
-the clock tree's skew and crossing, the hand-off views of both revisions
-(committed views equal release_2's build on both; the Liberty views have
-since been renewed from route_10 and final_route_8), the final revision's lock,
-design and bench checks (in `make ci`), its clock slew, its routed slew,
-and the project's comparison of the two final databases (die, core, rows,
-every pin and the supply shapes, failing on each of nine faults).
+the four-state check of both revisions, scan, the flow from RTL to GDS with
+hold repaired at its causes, both levels' sign-off and release runs from
+one `make release` in a clean checkout (release_3: SIGNOFF PASS on both,
+with `--record` and with `--release`), the clock tree's skew and crossing,
+the hand-off views of both revisions (committed views equal release_3's
+build on both), the final revision's lock, design and bench checks (in
+`make ci`), its clock slew, its routed slew, and the project's comparison
+of the two final databases (die, core, rows, every pin and the supply
+shapes, failing on each of nine faults). Every target of the hold-repair
+job is met: 543 and 1,022 hold cells (targets 1,000 and 1,500), 52,941
+cells on the final revision (target 54,000), no global-route overflow on
+either level, so the flow accepts none (`FINAL_GR_MAX_OVERFLOW` is 0), and
+slack at or above 0 ps in every mode and corner.
 
-After the release, the four-state run covers the final revision too
-(`make final-xstate`, in `make ci` and in the final revision's own checks
-of `make signoff`): its patched RTL is elaborated by Yosys's read_slang,
-with processes turned into multiplexers and registers (proc) and no
+The four-state run covers the final revision since release 1.1 (`make
+final-xstate`, in `make ci` and in the final revision's own checks of
+`make signoff`): its patched RTL is elaborated by Yosys's read_slang, with
+processes turned into multiplexers and registers (proc) and no
 optimisation, and the result is simulated in Icarus, since Icarus does not
-compile the RTL as written. It passes, and so does the base's (`make ci`
-from a clean clone at commit `74ebb0f`: 12 passed, 0 failed). The
-four-state bench now also reads LIMIT0 to LIMIT31 after each phase, so a
-limit left out of the core reset (tests/cases/xstate_final_bad_limit.patch)
-fails it; before that change, the bench wrote no limit and read none, and
-that bad case passed. The elaborated RTL is Yosys's reading of the source,
-not the source itself, so a difference between Yosys's and a simulator's
-reading of the SystemVerilog would not be seen. No `make signoff` has run
-at that commit.
+compile the RTL as written. It passed in release_3 on both revisions. The
+four-state bench also reads LIMIT0 to LIMIT31 after each phase, so a limit
+left out of the core reset (tests/cases/xstate_final_bad_limit.patch)
+fails it. The elaborated RTL is Yosys's reading of the source, not the
+source itself, so a difference between Yosys's and a simulator's reading
+of the SystemVerilog would not be seen.
 
-Open: the items listed under Release 1.1 (the two mutant survivors, F1's
-window, the routed slew stage's stop not seen failing). The final
-revision's accepted global-route overflow is removed from the flow
-(`FINAL_GR_MAX_OVERFLOW` is 0), because final_route_8 ended global routing
-with none. The base's new layout has wider margins than release 1.1's,
-while the final revision's setup at SS is thinner, +0.5 ps against +3.5
-(see Hold repair after release 1.1). Release 1.2 is open: the clean
-`make release` of both levels, which also runs the final revision's own
-checks on its new layout. Two classes of
-hold endpoint are left to buffers: flop-to-flop paths between leaves (about
-335 endpoints on each level before repair, 27 ps short on 30 ps of skew),
-and the final revision's ring write data, whose macros are clocked later by
-a delay buffer for input setup. The routed hold repair's second detailed
-route costs about 35 minutes on the base. signoff/pending is empty, and no
-item is a 'tool:' row.
+Open: the items listed under Release 1.2 (the final revision's tree stage
+not repeating exactly, the hold classes left to buffers, the final
+revision's 0.5 ps of setup at SS, the cost of the routed hold repair, and
+from release 1.1 the two mutant survivors, F1's window and the routed slew
+stage's stop not seen failing). signoff/pending is empty, and no item is a
+'tool:' row.
 
 Using it
 --------
