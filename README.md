@@ -27,7 +27,7 @@ runs/images/route_8_units.png and final_route_6_units.png.
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section (tag `release-1.2`). It recovers the area
+Release 1.2 is commit `6005b10` (tag `release-1.2`). It recovers the area
 and power that hold repair spent on causes a buffer need not fix (section
 Hold repair after release 1.1); RTL, pins, die and power grid are release
 1.1's. Its figures come from run release_3 (run record runs/release_3.rst):
@@ -441,7 +441,9 @@ shapes, failing on each of nine faults). Every target of the hold-repair
 job is met: 543 and 1,022 hold cells (targets 1,000 and 1,500), 52,941
 cells on the final revision (target 54,000), no global-route overflow on
 either level, so the flow accepts none (`FINAL_GR_MAX_OVERFLOW` is 0), and
-slack at or above 0 ps in every mode and corner.
+slack at or above 0 ps in every mode and corner. `make ci` from a clean
+clone passed at the release commit `6005b10` (12 passed, 0 failed), and at
+the tags `release-1.1` and `release-1.0` (10 passed, 0 failed each).
 
 The four-state run covers the final revision since release 1.1 (`make
 final-xstate`, in `make ci` and in the final revision's own checks of
