@@ -38,12 +38,11 @@ tree database is not the same bytes as final_route_8's, whose stamps are
 the same: one useful-skew buffer, ``skew_8_214758`` (BUFx4_ASAP7_75t_L),
 stands at the same place unmirrored (N) here and mirrored (FN) in
 final_route_8; every other line of the two databases' DEF is the same.
-From there on the final revision's databases differ in bytes, while every
-stage report (tree, global route, detailed route, slew stage, ECO and
-finish summaries) is the same, and so are the hand-off views (LEF, pin
-order and the three Liberty views are the same bytes as those committed
-from final_route_8) and every figure that final_signoff_3 wrote, but for the RTL simulation's
-run time.
+From there on the final revision's databases differ in bytes, while the
+summary and path reports of every stage from the tree to finish are the
+same, and so are the hand-off views (LEF, pin order and the three Liberty
+views are the same bytes as those committed from final_route_8) and every
+figure that final_signoff_3 wrote, but for the RTL simulation's run time.
 So the tree stage of the final revision does not repeat exactly at its
 pinned thread count. Its cause has not been found; the base's tree stage,
 which inserts no useful-skew buffers, repeated exactly.
