@@ -26,6 +26,9 @@ export USEFUL_SKEW_REGISTERS ?= core.liveness.group_bits*
 # beside them: the gated base's axi_clk leaves read 96 ps of clock-pin slew at
 # TT in gating_1, as the final revision's had in final_route_3
 export LEAF_DRIVER_DISTANCE ?= 25
+# A clock leaf whose registers span more than this (um, half perimeter) is
+# split onto a copy of its buffer (flow/cts.tcl)
+export LEAF_SPLIT_SPAN ?= 40
 # The outline is frozen since release 1.0 (144.72 x 202.608 um), so a netlist
 # that shrinks, as the clock-gated one did, keeps the die and fills less of it
 export DIE_WIDTH ?= 144.720
@@ -163,7 +166,7 @@ eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
-	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_DIAMETER) $(GATE_SMALL) $(GATE_LARGE) $(GATE_SMALL_LOAD) $(GATE_STAND_INS) $(GATE_ENABLE_MARGIN) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH) $(SRAM_HOLD_MOVES) $(HOLD_CELLS) $(SCAN_ORDER_BY_LEAF))
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(LEAF_SPLIT_SPAN) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_DIAMETER) $(GATE_SMALL) $(GATE_LARGE) $(GATE_SMALL_LOAD) $(GATE_STAND_INS) $(GATE_ENABLE_MARGIN) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH) $(SRAM_HOLD_MOVES) $(HOLD_CELLS) $(SCAN_ORDER_BY_LEAF))
 
 $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

@@ -145,6 +145,96 @@ proc delay_branch {label clock registers target_clock target_registers root_pin}
   error "$label: still [format %.1f $difference] ps early after $step buffers"
 }
 
+# Leaf split
+# After the move below, gating_2's tree stage still left one axi_clk leaf
+# whose registers spanned 57 um (two of them at x 87 um, the rest at x 30),
+# and those two clock pins read 82 ps of slew at SS against 60 (run record
+# gating_1). A leaf whose registers span more than LEAF_SPLIT_SPAN um (half
+# the perimeter of their box) is cut at the widest gap along its longer side,
+# and the smaller part gets a copy of the leaf buffer, fed from the same net,
+# so that it stays at the same depth of the tree. The parts are cut again
+# until each spans less.
+proc split_far_leaves {port span dbu} {
+  set block [ord::get_db_block]
+  set split 0
+  set queue [clock_leaf_drivers $port]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    set buffer [$driver getInst]
+    if {![is_repeater $buffer]} continue
+    set sinks {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set width_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width_x + $width_y) <= $span * $dbu} continue
+    set axis [expr {$width_x >= $width_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    set far [expr {[llength $low] < [llength $high] ? $low : $high}]
+    set name [$buffer getName]_split_$split
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [input_iterm $copy] connect [[input_iterm $buffer] getNet]
+    [output_iterm $copy] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    set nearest NULL
+    set nearest_distance 1e18
+    foreach sink $far {
+      lassign $sink iterm x y
+      set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$d < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $d
+      }
+    }
+    lassign [$nearest getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "leaf %s split: %d of %d registers over %.1f um onto %s" [[$driver getNet] getName] \
+      [llength $far] [llength $sinks] [expr {double($width_x + $width_y) / $dbu}] $name]
+    lappend queue $driver [output_iterm $copy]
+    incr split
+  }
+  return $split
+}
+set split_span [env_or_default LEAF_SPLIT_SPAN 0]
+if {$split_span > 0} {
+  set split 0
+  foreach port {clk axi_clk} {
+    incr split [split_far_leaves $port $split_span $dbu]
+  }
+  global_connect
+  puts "leaf buffers split: $split"
+}
+
 # Leaf buffers far from their registers
 # In final_route_3 the tree builder left an axi_clk leaf buffer 50 um from
 # six of its seven registers, beyond the ring macros, and their clock pins
