@@ -317,7 +317,19 @@ release-base:
 	exit $$status
 
 signoff-level: $(B)/final.odb $(B)/final.v
-	$(MAKE) -k -j3 signoff-run signoff-own views
+	@status=0; \
+	$(MAKE) -k -j3 signoff-run signoff-own views || status=1; \
+	$(MAKE) gate-checks || status=1; \
+	exit $$status
+
+# The clock-gating checks at each gate's enable, read from the signoff run's
+# timing output (scripts/gate_checks.py), with its bad case
+.PHONY: gate-checks
+gate-checks:
+	python3 scripts/gate_checks.py $(SIGNOFF_OUT) $(B)/final.v > $(B)/reports/gate_checks.rpt
+	@head -9 $(B)/reports/gate_checks.rpt
+	@python3 scripts/gate_checks.py $(SIGNOFF_OUT) tests/cases/gate_checks_bad.v > $(B)/logs/gate_checks_bad.log 2>&1 \
+	  && { echo "the clock-gating check table passed its bad case"; exit 1; } || echo "the clock-gating check table failed its bad case"
 
 signoff-run: $(B)/final.odb $(B)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)

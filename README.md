@@ -137,6 +137,7 @@ Debian's `rumur`.
 | `make idle-power`, `make final-idle-power` | power at TT with the clocks running and no traffic for 10 us (tests/cases/idle_tb.sv, simulated on the routed netlist, flow/idle_power.tcl), with its bad cases; part of each level's own checks in `make signoff` |
 | `make load-share` | the share of the bench's cycles in which each clock gate opens, or each held register loads, on both revisions' RTL, with its bad case |
 | `python3 scripts/gated_count.py NETLIST` | the registers behind a clock gate, counted on a netlist (at least 75%), part of each level's own checks |
+| `make gate-checks` | the setup and hold slack at every clock gate's enable in each mode and corner, read from the level's signoff run (scripts/gate_checks.py), with its bad case; part of `make signoff-level` |
 | `python3 scripts/power_groups.py FOLDER` | signoff's power report of a level split by group: sequential by register group, combinational, clock network by branch, macros |
 
 The test command is `make ci`. Stages rerun when the content of their inputs
