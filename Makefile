@@ -143,6 +143,9 @@ export GATE_CLUSTER_DIAMETER ?= 40
 export GATE_SMALL ?= ICGx3_ASAP7_75t_L
 export GATE_LARGE ?= ICGx5_ASAP7_75t_L
 export GATE_SMALL_LOAD ?= 16
+# A gate whose registers' clock pins read more than this (ps at SS, at the
+# tree stage's estimate) is split onto a copy (flow/cts.tcl)
+export GATE_SPLIT_SLEW ?= 55
 # stand-in registers for each gate while the tree is built
 export GATE_STAND_INS ?= 4
 # a gate whose enable would keep less setup slack (ps) gets its trim buffers in front
@@ -166,7 +169,7 @@ eco: $(B)/eco.odb
 final: $(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.gds
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
-	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(LEAF_SPLIT_SPAN) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_DIAMETER) $(GATE_SMALL) $(GATE_LARGE) $(GATE_SMALL_LOAD) $(GATE_STAND_INS) $(GATE_ENABLE_MARGIN) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH) $(SRAM_HOLD_MOVES) $(HOLD_CELLS) $(SCAN_ORDER_BY_LEAF))
+	$(call stamp,$< $(CLOCK_HELPERS) flow/cts.tcl $(SDC),$(FLOW_THREADS) $(HOLD_MARGIN) $(USEFUL_SKEW_BUFFERS) $(USEFUL_SKEW_REGISTERS) $(LEAF_DRIVER_DISTANCE) $(LEAF_SPLIT_SPAN) $(SLEW_MARGIN) $(SETUP_MARGIN) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(GATE_CLUSTER_SIZE) $(GATE_CLUSTER_DIAMETER) $(GATE_SMALL) $(GATE_LARGE) $(GATE_SMALL_LOAD) $(GATE_SPLIT_SLEW) $(GATE_STAND_INS) $(GATE_ENABLE_MARGIN) $(CLOCK_TRIM_WINDOW) $(SRAM_SLACK_ENOUGH) $(SRAM_HOLD_MOVES) $(HOLD_CELLS) $(SCAN_ORDER_BY_LEAF))
 
 $(B)/cts.odb: $(B)/stamps/cts $(B)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)

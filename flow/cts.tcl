@@ -88,34 +88,6 @@ proc clock_leaf_drivers {port} {
   return $leaves
 }
 
-# SRAM clock pins on the register tree
-# Each macro's clock pin loads a leaf as much as two registers' worth of
-# wire, so it gets a leaf buffer of its own, fed from the net that feeds the
-# nearest register leaf. It then sits at the registers' depth in the tree.
-set leaves [clock_leaf_drivers clk]
-set sram_leaf 0
-foreach {iterm net} $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best NULL
-  set best_distance 1e18
-  foreach driver $leaves {
-    lassign [$driver getAvgXY] found dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [[input_iterm [$best getInst]] getNet]
-  $iterm connect $feed
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$feed getName] \
-    -load_pins [get_pins [[$iterm getInst] getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock_$sram_leaf -net_name sram_clock_net_$sram_leaf
-  puts [format "%s/clk fed from %s, beside %s" [[$iterm getInst] getName] [$feed getName] [[$best getInst] getName]]
-  incr sram_leaf
-}
-
 # Buffers in front of a branch's root pin until the mean insertion of its
 # registers at the slow corner is within half a buffer of the target. The
 # target is the mean of other registers, so it is measured afresh each step.
@@ -283,6 +255,49 @@ if {$leaf_distance > 0} {
   puts "leaf buffers moved: $moved"
 }
 
+# SRAM clock pins on the register tree
+# Each macro's clock pin loads a leaf as much as two registers' worth of
+# wire, so it gets a leaf buffer of its own, fed from a net that feeds
+# register leaves, and it then sits at the registers' depth in the tree.
+# The feed is the one with a pin nearest the macro's clock pin, once the
+# leaf buffers have been split and moved above. Chosen by the nearest leaf
+# buffer as the tree builder had placed it, the feed of the final
+# revision's release_4 tree then ran from (78, 35) to three macros at up to
+# (123, 200) um, after the leaf moves, and the 170 registers below that net
+# came 28 ps later at SS than without those branches (run record gating_3).
+proc feed_nets {} {
+  set feeds [dict create]
+  foreach driver [clock_leaf_drivers clk] {
+    set feed [[input_iterm [$driver getInst]] getNet]
+    if {$feed ne "NULL"} { dict set feeds [$feed getName] $feed }
+  }
+  return [dict values $feeds]
+}
+set feeds [feed_nets]
+set sram_leaf 0
+foreach {iterm net} $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best NULL
+  set best_distance 1e18
+  foreach feed $feeds {
+    foreach pin [$feed getITerms] {
+      lassign [$pin getAvgXY] found px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} {
+        set best $feed
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$best getName] \
+    -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_$sram_leaf -net_name sram_clock_net_$sram_leaf
+  puts [format "%s/clk fed from %s, %.1f um from its nearest pin" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr sram_leaf
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -400,6 +415,96 @@ proc gates_to_trim_in_front {means target} {
 set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
+
+# Gate split by slew
+# With the macros on near feeds the base's trim target fell from 362.5 to
+# 343.7 ps, and the leaves of nine ICGx5 copies with 25 to 32 registers were
+# no longer trimmed behind their gates; eight of them then drove their
+# clock pins at up to 81 ps of slew at SS (run record gating_4). A gate
+# whose registers' clock pins read more than GATE_SPLIT_SLEW ps at the slow
+# corner is cut in two at the widest gap along the longer side of its
+# registers' box, and the smaller part gets a copy of the gate, on the same
+# clock, enable and test enable, at the register nearest that part's centre.
+proc split_slow_gates {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set cut 0
+    foreach gate [clock_gates] {
+      set sinks {}
+      set worst 0.0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $limit || [llength $sinks] < 2} continue
+      set xs [lmap sink $sinks { lindex $sink 1 }]
+      set ys [lmap sink $sinks { lindex $sink 2 }]
+      set width_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set width_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set axis [expr {$width_x >= $width_y ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set at [expr {[llength $sorted] / 2}]
+      set widest -1
+      set quarter [expr {max(1, [llength $sorted] / 4)}]
+      for {set i $quarter} {$i <= [llength $sorted] - $quarter} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set at $i
+        }
+      }
+      set low [lrange $sorted 0 [expr {$at - 1}]]
+      set high [lrange $sorted $at end]
+      set part [expr {[llength $low] < [llength $high] ? $low : $high}]
+      set name [$gate getName]_split_$split
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      foreach pin {ENA SE CLK} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $part {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $part]}]
+      set centre_y [expr {$sum_y / [llength $part]}]
+      set nearest NULL
+      set nearest_distance 1e18
+      foreach sink $part {
+        lassign $sink iterm x y
+        set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$d < $nearest_distance} {
+          set nearest [$iterm getInst]
+          set nearest_distance $d
+        }
+      }
+      lassign [$nearest getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "gate %s split: %d of %d registers, %.1f ps at slow, onto %s" [$gate getName] \
+        [llength $part] [llength $sinks] $worst $name]
+      incr split
+      incr cut
+    }
+    if {!$cut} break
+    global_connect
+    estimate_parasitics -placement
+  }
+  return $split
+}
+set gate_split_slew [env_or_default GATE_SPLIT_SLEW 0]
+if {$gate_split_slew > 0} {
+  puts "clock gates split by slew: [split_slow_gates $gate_split_slew]"
+}
 set ungated [clock_sinks [[$block findBTerm clk] getNet]]
 set gated {}
 foreach gate [clock_gates] {
@@ -582,10 +687,15 @@ set sram_report [open $report_dir/cts_sram_clock.rpt w]
 # which slows every register below that net: in the first gated tree three
 # such moves clocked the liveness register 50 ps later. A move that makes
 # the latest register later than before the moves is undone.
+# Registers with useful skew (USEFUL_SKEW_REGISTERS) are left out: in the
+# final revision they come about 70 ps after the rest, so with them the
+# guard saw no move at all.
 proc register_latest {} {
   set latest -1e9
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {$::skew_buffers > 0 && [skewed_register [$inst getName]]} continue
     set latest [expr {max($latest, [sta::time_sta_ui [dict get $corners slow]])}]
   }
   return $latest

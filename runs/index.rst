@@ -411,7 +411,7 @@ the stage was not reached.
      - 7,018.8
    * - gating_2 (base)
      - clock-gated base (``da76a51``), flow of ``3dfb7ff`` (gating_1's placement)
-     - global route (no overflow); detailed routing under way, not recorded
+     - global route (no overflow); detailed routing stopped unfinished when the session ended, not run again
      - +3.8
      - 0
      - +10.1
@@ -419,3 +419,33 @@ the stage was not reached.
      - \-
      - 45,525
      - 5,646.3
+   * - gating_3 (base)
+     - clock-gated base (``da76a51``), flow of ``adbc57d`` (gating_1's placement; leaf split)
+     - global route (no overflow); stopped there, since release_4 builds the same layout
+     - +5.3
+     - 0
+     - +10.1
+     - 0
+     - \-
+     - 45,476
+     - 5,638.7
+   * - release_4 (base)
+     - clock-gated base (``18ca7a3``), flow of ``adbc57d``, ``make release`` from a clean clone
+     - global route (no overflow), equal to gating_3; stopped in detailed routing
+     - +5.3
+     - 0
+     - +10.1
+     - 0
+     - \-
+     - 45,476
+     - 5,638.7
+   * - release_4 (final)
+     - clock-gated final revision (``18ca7a3`` and eco/final/rtl.patch), flow of ``adbc57d``, ``make release`` from a clean clone
+     - tree stage: clock insertion 423.2 ps at its estimate against 400 (macro branches on a far feed); stopped in global routing
+     - -11.2
+     - -11.5
+     - +9.9
+     - \-
+     - \-
+     - 57,405
+     - 7,055.4
