@@ -13,7 +13,7 @@ GATE_GROUPS = [
     ("hash key", ["regs.key_gate"], ["regs.cfg_key"]),
     ("arc staging", ["regs.arc_gate"], ["regs.commit_word", "regs.commit_arc"]),
     ("settings", ["regs.settings_gate"], ["regs.cfg_walk", "regs.cfg_age_tick", "regs.cfg_timeout"]),
-    ("counters", ["regs.g_counter[*].counter_gate"], ["regs.counter[*]", "regs.g_counter[*].count"]),
+    ("counters", ["regs.g_counter[*].counter_gate"], ["regs.counter", "regs.counter[*]", "regs.g_counter[*].count"]),
     ("miss and return input registers", ["core.input_stage.miss_gate", "core.input_stage.return_gate"],
      ["core.input_stage.miss_held", "core.input_stage.return_word"]),
     ("S1", ["core.s1_gate"], ["core.s1_*", "!core.s1_valid"]),
