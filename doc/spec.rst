@@ -1092,6 +1092,18 @@ arrival has risen to the trim's target, gets its trim buffers in front of it
 instead. The registers that cross between the two
 clocks are not gated, so the crossing balance of the tree stage is unchanged.
 
+Before the trim, a gate whose flops' clock pins read more than 55 ps of slew
+at SS is split once more, at the widest gap of its flops, onto a copy on the
+same clock, enable and test enable, and a clock leaf whose flops span more
+than 40 um (half the perimeter of their box) is split the same way onto a
+copy of its buffer, so that every flop's clock pin stays under the 60 ps
+limit whether or not the trim puts a buffer behind its gate. The macros'
+clock pins are hung on the register tree after those splits, each on the
+feed net of register leaves with the pin nearest it: a macro hung on a far
+feed puts a long branch on a net high in the tree and makes every flop
+below that net later, which raised the final revision's whole tree by
+about 25 ps in its first gated layout.
+
 Floorplan
 ---------
 

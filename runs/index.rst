@@ -449,3 +449,23 @@ the stage was not reached.
      - \-
      - 57,405
      - 7,055.4
+   * - gating_4 (base)
+     - clock-gated base (``18ca7a3``), flow of ``1fa409d`` (gating_1's placement)
+     - final database; signoff: 28 passed, rebuilt and record failed (views and recorded figures still release 1.2's); 96.80 mW
+     - +16.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 40,206 (no taps)
+     - 5,488.1
+   * - gating_4 (final)
+     - clock-gated final revision (``18ca7a3`` and eco/final/rtl.patch), flow of ``1fa409d``
+     - final database; signoff: 26 passed; equiv, rtl and gatesim failed (one buffer input moved to the wrong register in the tree stage), rebuilt and record as on the base; 97.87 mW
+     - +6.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 52,032 (no taps)
+     - 6,888.6

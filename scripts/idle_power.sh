@@ -243,7 +243,10 @@ simulate "$broken" "$out/bad_netlist"
 status=$?
 rm -f "$out/bad_netlist/idle_raw.vcd"
 echo "idle: run time $(( $(date +%s) - start )) s"
-if [ "$status" -eq 1 ] && grep -q "FAILED KEY0 (0x010) reads " "$out/bad_netlist/sim.log"; then
+# The key gate has copies in layout, and the copy that loses its enable
+# holds the bits of whichever key word it clocks (KEY0 on the base, KEY1 and
+# KEY2 on the final revision of run gating_4), so any key word may fail.
+if [ "$status" -eq 1 ] && grep -q "FAILED KEY[0-4] (0x0[0-9a-f]*) reads " "$out/bad_netlist/sim.log"; then
   echo "idle: the bench failed on the hash key with $bad_netlist_case"
   echo "idle: the idle checks failed on each bad case as expected"
   exit 0

@@ -89,25 +89,39 @@ Work after release 1.2
 ----------------------
 
 The head of main is not a release. Its RTL gates the clocks of the held
-registers (the specification's section Scan and clock gating): 68 clock gates
-hold 3,851 of the base's 4,598 flops (83.8%, from 456) and 101 gates hold
-4,555 of the final revision's 5,369 (84.8%), counted on the synthesized
-netlists. The locked bench, coverage (99.6% of lines and branches) and the
+registers (the specification's section Scan and clock gating) and is frozen
+again at `18ca7a3`, for that job; eco/final/rtl.patch applies to it without
+fuzz. The locked bench, coverage (99.6% of lines and branches) and the
 four-state run pass on both revisions, and mutants are caught at 27 of 30
 and 18 of 20 (the survivors are listed in the design review's section Clock
-gating). The tree stage clones the gates at their flops and builds them into
-the register tree (flow/clock_gates.tcl). `make ci` from a clean clone passed
-at `3dfb7ff` (12 passed, 0 failed); the commits after it change documents only.
+gating). `make ci` from a clean clone passed at `3dfb7ff` (12 passed, 0
+failed), and at the tags `release-1.2` (12 passed) and `release-1.1` (10
+passed) on this machine during this work.
 
-The first gated base layout (run gating_1) draws 96.56 mW at TT on the bench's
-workload against release 1.2's 102.16 mW, with setup +15.1 ps and hold
-+4.9 ps at sign-off, but it is not signed off: signoff's clock-pin slew check
-fails (96.5 ps at TT against 60) and the project's clock report misses its
-skew limit (80.3 ps against 60). The fixes are in the tree stage and have run
-only to the tree stage. The final revision's gated layout reached global
-route. So every figure in the table above is still release 1.2's, and the
-committed views are release 1.2's. Release 1.3 has not been made. The final
-revision's tree stage now repeats exactly (run record tree_repeat_1).
+The latest layouts (run gating_4, flow of `1fa409d`, development build):
+
+| Figure | Target | Base | Final revision |
+|---|---|---|---|
+| Flops behind a clock gate, final netlist | at least 75% | 3,851 of 4,598 (83.8%), 380 gates | 4,555 of 5,369 (84.8%), 460 gates |
+| Power at TT, bench workload (signoff) | 98.2 and 100.1 mW | 96.80 mW (102.16) | 97.87 mW (104.09) |
+| Idle power, clocks running (reported) | - | 36.91 mW (42.75) | 37.93 mW (44.78) |
+| Hold cells | 1,000 and 1,500 | 777 (543) | 943 (1,021) |
+| Setup at SS / hold at FF, signoff | 0 ps | +16.4 / +5.4 ps | +6.0 / +5.7 ps |
+| Clock skew / insertion / crossing, SS | 60 / 400 / 15 ps | 43.9 / 345.6 / -9.7 ps | 50.6 / 392.1 / 2.5 ps |
+| Clock-pin slew at TT | 60 ps | 41.0 ps | 39.0 ps |
+| Global-route overflow | 0 | 0 | 0 |
+| Cells (signoff's count), area | - | 40,206, 5,488.1 um2 (41,258) | 52,032, 6,888.6 um2 (52,941) |
+| signoff | SIGNOFF PASS | FAIL: rebuilt, record only | FAIL: equiv, rtl, gatesim, rebuilt, record |
+
+Figures in brackets are release 1.2's (release_3). The base passes every
+check that judges its layout; rebuilt and record fail because the committed
+views and recorded figures are release 1.2's (the base's Liberty views are
+now renewed from gating_4). The final revision is not signed off: its tree
+stage moved one buffer's input from `regs.cfg_limit[144]` to
+`regs.cfg_limit[143]`, so `regs.answer_rdata[4]` loads the wrong bit and the
+gate-level bench reads LIMIT14 wrong. The cause is being traced (run record
+gating_4). Release 1.3 has not been made, and the README's table above
+Status is still release 1.2's.
 
 Using it
 --------
