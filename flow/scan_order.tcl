@@ -25,7 +25,13 @@ proc chain_ends {block index} {
   }
   if {![info exists head]} { error "scan_in\[$index\] reaches no scan input through 8 buffers" }
 
-  # Backwards from the port through buffers to the first pin fed by a flop
+  # Backwards from the port through buffers to the first pin fed by a flop.
+  # A buffer that also drives other loads is shared with the logic: in run
+  # gating_4 placement's repair had put one buffer on a limit register's
+  # output for both a logic input and the scan-out wire, and taking that
+  # buffer's input as the chain's tail moved the logic input onto the new
+  # last flop of the chain. The walk stops below such a buffer, and the pin
+  # that it drives on the chain's side is the tail.
   set bterm [find_port $block "scan_out\[$index\]"]
   set net [$bterm getNet]
   set tail [list port $bterm]
@@ -35,6 +41,11 @@ proc chain_ends {block index} {
     set inst [$driver getInst]
     if {[[$inst getMaster] isSequential]} { return [list $head $tail] }
     if {![is_repeater $inst]} { error "scan_out\[$index\] is driven by [$inst getName], which is no buffer" }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 1} { return [list $head $tail] }
     set tail [list pin [input_iterm $inst]]
     set net [[input_iterm $inst] getNet]
   }

@@ -276,10 +276,21 @@ electrical. It failed five:
   buffers) gives one such change: the input of ``load_slew13658``, a buffer
   that placement's repair put on ``regs.cfg_limit[144]``'s output, was moved
   to ``regs.cfg_limit[143]``'s output in the tree stage. The other nine
-  changed cells are gate clones of repair with the same function. Which step
-  of the tree stage moved it was not found in this run: none of the stage's
-  own edits is written to touch a data net, and the stage was not bisected.
-  The base's tree stage, with the same script, passed all three checks.
+  changed cells are gate clones of repair with the same function. The base's
+  tree stage, with the same script, passed all three checks.
+
+  The tree stage was then run again on the same placement with a probe of
+  that pin after every top-level step: the input moved in the scan chains'
+  restitch by clock leaf. ``load_slew13658`` drove both the logic input and
+  the wire to ``scan_out[0]``, and the restitch walks back from each
+  ``scan_out`` port through buffers and took that shared buffer's input as
+  the chain's tail, which it then tied to the new last flop of the chain. The
+  final revision's ``scan_out[3]`` had a shared buffer too
+  (``load_slew13665``, four loads); the base's eight chains have none, which
+  is why the base was not hit. The restitch now stops its walk below a
+  buffer that drives more than one load (flow/scan_order.tcl). The final
+  revision has to be built again from its tree stage; the base's tree stage
+  was run again with the fix to show that it writes the same database.
 - rebuilt and record, as on the base: the committed views and recorded
   figures are release 1.2's.
 
