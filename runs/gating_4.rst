@@ -288,9 +288,13 @@ electrical. It failed five:
   final revision's ``scan_out[3]`` had a shared buffer too
   (``load_slew13665``, four loads); the base's eight chains have none, which
   is why the base was not hit. The restitch now stops its walk below a
-  buffer that drives more than one load (flow/scan_order.tcl). The final
-  revision has to be built again from its tree stage; the base's tree stage
-  was run again with the fix to show that it writes the same database.
+  buffer that drives more than one load (flow/scan_order.tcl). With the
+  fix (``eec7667``) the base's tree stage wrote the same database, byte for
+  byte, so the base's layout above stands. The final revision's tree stage
+  ran again (1,782 s): between its placed database and the new tree stage's,
+  no cell's non-clock, non-scan inputs change except through repair's gate
+  clones, and its stage report equals this run's but for one SLVT cell
+  (4,031 against 4,032). It has not yet been routed or signed off again.
 - rebuilt and record, as on the base: the committed views and recorded
   figures are release 1.2's.
 

@@ -116,12 +116,15 @@ The latest layouts (run gating_4, flow of `1fa409d`, development build):
 Figures in brackets are release 1.2's (release_3). The base passes every
 check that judges its layout; rebuilt and record fail because the committed
 views and recorded figures are release 1.2's (the base's Liberty views are
-now renewed from gating_4). The final revision is not signed off: its tree
-stage moved one buffer's input from `regs.cfg_limit[144]` to
+now renewed from gating_4). The final revision is not signed off: the scan
+restitch of its tree stage took a buffer that also fed logic as a chain's
+tail and moved that buffer's input from `regs.cfg_limit[144]` to
 `regs.cfg_limit[143]`, so `regs.answer_rdata[4]` loads the wrong bit and the
-gate-level bench reads LIMIT14 wrong. The cause is being traced (run record
-gating_4). Release 1.3 has not been made, and the README's table above
-Status is still release 1.2's.
+gate-level bench reads LIMIT14 wrong (run record gating_4). The restitch is
+fixed at `eec7667`: the base's tree stage then wrote the same database, and
+the final revision's tree stage moved no data input. The final revision has
+not yet been routed and signed off with the fix. Release 1.3 has not been made, and the table under
+Targets and results is still release 1.2's.
 
 Using it
 --------
