@@ -117,9 +117,10 @@ resets, gives the answers to accesses in flight when either reset starts.
 Descriptor ports
 ----------------
 
-The miss and return ports accept at most one descriptor per frame between
-them, so each ready is high in at most one cycle of every two (every three
-during a drain sweep). The ready is high for that one cycle whether or not
+Each ready is high in at most one cycle of every two (every three during a
+drain sweep). Both can be high in the same cycle. When both ports transfer at
+that edge, the miss is served first, the return one frame later, and neither
+ready rises in that frame. A ready is high for its one cycle whether or not
 valid is, so a sender must raise valid without waiting for ready, and keep it
 high while it has descriptors to send. ``drain_ready`` is high in every cycle
 from the one after the memory clear ends.
@@ -135,20 +136,29 @@ cycle for each insert that it frees, at most one a cycle. The count saturates
 at 15. Credits returned while the block is in reset or clearing are ignored,
 which is why the receiver must be reset with it.
 
-The block sends at most one insert every two cycles. The link keeps up with
-that rate when each credit comes back within 16 cycles of the insert that
-spent it. A slower receiver is correct, and only holds back SYN-ACK returns at
-``ret_ready``. No insert is ever dropped.
+The block sends at most one insert a cycle, and one every two cycles on
+average at the highest SYN-ACK rate. When the receiver withholds credits and
+then returns several in a row, the queued inserts leave on consecutive cycles.
+The link keeps up with the highest rate when each credit comes back within 14
+cycles, that is, when ``ins_credit`` is high no later than the 14th cycle
+after the cycle in which the insert's ``ins_valid`` was high. A slower
+receiver is correct, and only holds back SYN-ACK returns at ``ret_ready``. No
+insert is ever dropped.
 
 Software rules
 --------------
 
-The control software must follow two rules that the hardware does not enforce.
+The control software must follow three rules that the hardware does not enforce.
 
 * Before it sends a drain event for a backend, it must commit every arc word
   that no longer names that backend and receive the write responses of those
   commits. A SYN that still selects a draining backend creates an entry that
   is live again after the sweep.
+* It must not commit an arc word that names a drained backend again until
+  ``STATUS.SWEEP`` has read 0 after that backend's drain event. The bit stays
+  set while later events keep extending the sweep, so until then every SYN
+  that selects the backend creates an entry that is already dead, and its
+  SYN-ACK is decided ``ACK_MISS`` with no insert.
 * Any new setting of ``AGE_TICK`` and ``TIMEOUT`` must meet the ageing rule,
   and ``CONTROL.WALK`` must stay set. The rule compares the time an expired
   entry takes to look young again with the walker's slowest pass, which

@@ -243,6 +243,8 @@ that cycle. Inserts leave in the order of their ``ACK_MATCH`` decisions, at most
 one a cycle, and only while a credit is held. The block holds 8 credits at the
 end of each core reset and its memory clear. Each insert spends one and each
 cycle with ``ins_credit`` high returns one. The credit count saturates at 15.
+It takes a return one cycle after the cycle with ``ins_credit`` high, and a
+spend and a return taken in the same cycle leave it unchanged, also at 15.
 ``ins_credit`` is ignored while the core is in reset or clearing its memories.
 No insert is ever dropped: ``ret_ready`` stays low while the insert queue could
 not take the insert of every return already accepted.
@@ -370,6 +372,12 @@ before it sends that backend's drain event. A SYN that still selects a drained
 backend creates an entry that is dead while the bit is set, and live again
 after the sweep if the walker had already passed its set.
 
+Software must not commit an arc word that names a drained backend again until
+``STATUS.SWEEP`` has read 0 after that backend's drain event. The bit stays set
+while later events keep extending the sweep. Until it clears, a SYN that
+selects the backend creates an entry that is already dead, and the SYN-ACK of
+that flow is decided ``ACK_MISS`` with no insert.
+
 Registers
 ---------
 
@@ -493,6 +501,12 @@ and counters are in the core domain.
      - reserved: read as zero, writes ignored (the final revision's limits,
        see Admission limits)
 
+Bits that a row does not list read as zero and ignore writes.
+
+A descriptor accepted after the write response of a ``KEYn`` write is hashed
+with the new word. One whose decision was taken before the write was accepted
+is hashed with the old word, and one in between with either.
+
 The counters are 32 bits wide and wrap. A counter write sets the bytes that
 ``wstrb`` selects. When a write and a counted event meet in one cycle, the
 written value is kept and the event is not counted. ``DRAIN_REMOVALS``,
@@ -548,7 +562,6 @@ and each has a limit register.
 
 A write to ``LIMITn`` sets the limit bits of the bytes that ``wstrb`` selects
 (``wstrb[0]`` bits 7:0, ``wstrb[1]`` bits 9:8) and leaves the count unchanged.
-The other bits read as zero.
 
 A group is over its limit when its limit is not 0x3FF and either its count is
 at least its limit or one of the count's bits 11:10 is set. The reset value

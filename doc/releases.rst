@@ -10,6 +10,11 @@ empty build folder and signed off with the whole ``signoff run``, first with
 that release's run unless another run is named, and each run has its own
 record.
 
+The block's worst setup and hold slack, wherever this page gives them, are
+estimates. They are taken over paths that include those starting or ending at
+the SRAM macros, whose one typical view (0.7 V, 25 C) the constraints time at
+every corner with a 10% derate.
+
 Release 1.2
 -----------
 

@@ -116,9 +116,15 @@ input stage raises a ready for one cycle per frame, in the cycle that ends one
 edge before the issue edge (the read slot of a two-cycle frame, the write slot
 of a three-cycle one), and only when no descriptor will be left in the input
 registers after the issue edge that follows. A descriptor accepted at that edge
-is hashed in the next cycle and issued at the edge after it, so it never waits
-in the input register beyond S1. This replaces the two-entry skid buffers of the
-plan. It costs no rate, because a frame issues only one descriptor anyway.
+is hashed in the next cycle and issued at the edge after it, so it does not
+wait in the input register beyond S1, unless that edge issues nothing. An issue
+edge is held back while the decision queue has no room (see Output queues), in a
+frame that the walker takes for itself (see The frame taken for the walker) and
+while a lookup is retried (see Arc commit and retry). The readies do not look
+ahead at these, so the descriptor that the last ready admitted waits in its
+input register until the next edge that issues. This replaces the two-entry
+skid buffers of the plan. It costs no rate, because a frame issues only one
+descriptor anyway.
 
 When both ports have a descriptor waiting, the readies alternate between them
 from frame to frame. When both readies are high and both ports transfer at one
@@ -533,10 +539,13 @@ flops). A word is offered until it is taken and never twice. With
 port at the edge that ends S4.
 
 S1 issues a descriptor only while the lookups in S2 to S4 and the queued
-decisions leave room for it in the queue. At one descriptor a frame the
-pipeline keeps its full rate until seven decisions are queued, which takes
-seven frames (fourteen cycles) of ``dec_ready`` low. After that, issue stops, the input
-readies stay low, and no decision is ever dropped.
+decisions leave room for it in the queue. When ``dec_ready`` falls at one
+descriptor a frame, the lookups in flight and the head already hold part of
+that room. A directed simulation of both revisions saw the ports accept 6 or
+7 more descriptors, the last 11 or 12 cycles after ``dec_ready`` fell. After
+that, issue stops, the input readies stay low while a descriptor waits in an
+input register, and no decision is ever dropped. At most 10 descriptors are accepted and not yet
+decided: 8 from S2 to the decision queue and one in each input register.
 
 Insert queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,8 +560,17 @@ Inserts leave in order, at most one a cycle, while a credit is held. The head
 is sent in the cycle after it is known to be there with a credit in hand, so an
 insert leaves in S5 of its SYN-ACK at the earliest. The block starts with 8
 credits after each core reset and its memory clear, and the count saturates at
-15. At the highest insert rate, one every two cycles, 8 credits keep the link
-busy as long as a credit returns within 16 cycles of the insert that spent it.
+15. A returned credit is registered and counted at the next edge, and
+``ins_valid`` is a flop loaded from the count's next value, so a credit
+returned k cycles after the insert that spent it lets another insert leave k + 2
+cycles after that insert at the earliest. At the highest insert rate, one every
+two cycles, 8 credits must each serve again 16 cycles after the insert that
+spent them, so the link stays busy as long as each credit comes back within 14
+cycles (Tuamotu-CT integration notes, section Credit link, defines the
+count). This turnaround is the
+shortest that the ports allow, because every input goes straight into a flop
+and every output comes from one.
+
 When the receiver stops returning credits, the queue fills and the reservations
 then hold returns back at ``ret_ready``.
 

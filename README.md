@@ -29,8 +29,8 @@ checkout, in which both levels are signed off.
 | Sustained rate, both inputs always valid | 2.0 clocks per descriptor | 2.0 | 2.0 |
 | Rate during a drain sweep | 3.0 clocks per descriptor | 3.0 | 3.0 |
 | Miss-to-decision latency | 8 cycles | 5 | 5 |
-| Setup at SS, core clock 943 ps, sign-off | 0 ps | +15.7 ps | +0.5 ps |
-| Hold at sign-off, every corner and both modes | 0 ps | +6.4 ps (FF) | +5.8 ps (FF) |
+| Setup at SS, core clock 943 ps, sign-off (estimate) | 0 ps | +15.7 ps | +0.5 ps |
+| Hold at sign-off, every corner and both modes (estimate) | 0 ps | +6.4 ps (FF) | +5.8 ps (FF) |
 | Clock skew over the `clk` registers, SS | 60 ps | 48.8 ps | 35.5 ps |
 | Clock insertion, at most | 400 ps | 349.4 ps | 368.8 ps |
 | Crossing registers `clk` to `axi_clk`, SS | 15 ps | 4.0 ps | -7.4 ps |
@@ -44,6 +44,16 @@ checkout, in which both levels are signed off.
 | Static IR drop | 3% per rail | 1.28% | 1.28% |
 | Power at TT, bench workload, macros included | - | 102.16 mW | 104.09 mW |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 30 with `--release` | **SIGNOFF PASS**, 30 checks, 31 with `--release` |
+
+The setup and hold figures are estimates that rest on the SRAM macros'
+typical view. Each is the worst slack over every path of the block, the
+paths that start or end at a macro included, and the tightest stage, S3,
+begins at the macro outputs (the specification's sections S3 and Group check
+in S3). The macros have one typical view (0.7 V, 25 C, a
+clock-to-output of 218 ps at every slew and load), which the constraints time
+at every corner with a 10% derate, while the clock-to-output of the kit's LVT
+flops is 1.35 to 1.53 times longer at SS than at TT. The clock figures leave
+the macros out.
 
 The final revision's synthesized area alone is 55.0% of the free core, the
 share that the outline was sized to leave for it. The flow's factor of 1.13
@@ -79,7 +89,7 @@ Open items (release_3 unless named), with signoff/pending empty and no 'tool:' r
 
 - The final revision's tree stage did not repeat exactly in release_3 (one buffer mirrored). The cause is in OpenROAD's `optimize_mirroring` (run record tree_repeat_1). The flow no longer calls it, and the gated final revision's tree stage then wrote the same bytes twice.
 - Hold between clock leaves (about 335 endpoints a level) and the final revision's ring write data is left to buffers.
-- The final revision's setup margin at SS is 0.5 ps.
+- The final revision's setup margin at SS is 0.5 ps (estimate).
 - The routed hold repair's second detailed route costs 30 to 40 minutes on each level.
 - Two mutants survive on both revisions (rtl/ct_axil.sv line 98, rtl/ct_walker.sv line 70), not proved equivalent.
 - F1's bench case meets the walker in one of its 21 trials, so a change of the walker's speed could lose it.
@@ -106,14 +116,15 @@ The latest layouts (run gating_4, flow of `1fa409d`, development build):
 | Power at TT, bench workload (signoff) | 98.2 and 100.1 mW | 96.80 mW (102.16) | 97.87 mW (104.09) |
 | Idle power, clocks running (reported) | - | 36.91 mW (42.75) | 37.93 mW (44.78) |
 | Hold cells | 1,000 and 1,500 | 777 (543) | 943 (1,021) |
-| Setup at SS / hold at FF, signoff | 0 ps | +16.4 / +5.4 ps | +6.0 / +5.7 ps |
+| Setup at SS / hold at FF, signoff (estimate) | 0 ps | +16.4 / +5.4 ps | +6.0 / +5.7 ps |
 | Clock skew / insertion / crossing, SS | 60 / 400 / 15 ps | 43.9 / 345.6 / -9.7 ps | 50.6 / 392.1 / 2.5 ps |
 | Clock-pin slew at TT | 60 ps | 41.0 ps | 39.0 ps |
 | Global-route overflow | 0 | 0 | 0 |
 | Cells (signoff's count), area | - | 40,206, 5,488.1 um2 (41,258) | 52,032, 6,888.6 um2 (52,941) |
 | signoff | SIGNOFF PASS | FAIL: rebuilt, record only | FAIL: equiv, rtl, gatesim, rebuilt, record |
 
-Figures in brackets are release 1.2's (release_3). The base passes every
+Figures in brackets are release 1.2's (release_3). Setup and hold are
+estimates, for the reason given under Targets and results. The base passes every
 check that judges its layout; rebuilt and record fail because the committed
 views and recorded figures are release 1.2's (the base's Liberty views are
 now renewed from gating_4). The final revision is not signed off: the scan
